@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it and recomputing its budgets. Every finding
+below has a failing case, and each fix is part of the Boarfish-LLRF
+Specification. Rows 11 to 13 come from a second review of the fixed plan. The
+last column names the testbench run or flow step that covers the case. None of
+them exists yet, so every entry is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - At 66% of the whole core, SRAMs included, a 7 mm2 die holds only about
+       0.93 mm2 of cells, and tying the state count to the lane count made a
+       16-lane chip a 16-state observer.
+     - high
+     - The observer always has 32 states, and fewer lanes run more passes
+       (N = 32 or 16). Utilization is taken over the core left after SRAMs
+       and halos. The lane count is the largest that fits 7 mm2.
+     - synthesis cell and area count, floorplan check, workload at 32 and
+       16 lanes (planned)
+   * - 2
+     - The reference input pad rises in 0.13 ns and falls in 0.68 ns at the
+       slow corner, so the low phase of ``ref_a`` is 3.30 ns before the
+       switch, under the required 3.4 ns, and worse for slower board edges.
+     - high
+     - A conditioning stage after each reference pad delays the rising edge.
+       The board's edges are limited to 1 ns (20% to 80%) and the stage is
+       sized for that at all three corners.
+     - switch, with delays at the slow, typical and fast corners; timing
+       sign-off pulse width (planned)
+   * - 3
+     - With the core on ``ref_b`` and the receive clock still at 65 MHz, a
+       frame arrives every 115.6 core cycles against 124 busy cycles, so the
+       latency climbs from 106 to 165 cycles before the buffer overflows, and
+       stays high after the rates match again.
+     - high
+     - A frame whose first word has waited more than 16 core cycles is
+       dropped whole and counted in ``AGED``. The four write slots are always
+       kept.
+     - mismatch, switch (planned)
+   * - 4
+     - A core soft reset held for 4 us with frames flowing either leaves a
+       stale frame to be used afterwards, or leaves the Gray pointers in
+       disagreement so that overwritten entries are read as frames.
+     - high
+     - The elastic buffer is reset as one unit by every reset, asserted in
+       both domains and released by a handshake. The deframer then waits for
+       a low strobe.
+     - resets_midtraffic, resets_minimum (planned)
+   * - 5
+     - Gating the clock of idle lanes also froze their result chain stages,
+       so in the drive phase x'[18..31] never left lanes 18 to 31 and the
+       drive used stale state.
+     - medium
+     - Only the multiplier, accumulator and coefficient registers of an idle
+       lane are gated. Rounding and the chain stage keep running.
+     - workload at 32 and 16 lanes against the reference model; mutants on
+       the gate enables (planned)
+   * - 6
+     - Every output pad's maximum capacitance is under 2.7 pF at the slow
+       corner, so the 10 pF transmit load fails the electrical check, and the
+       transmit margin rested on delays read off the tables by hand.
+     - high
+     - The pads' outside pins are listed under the sign-off's macro pin
+       limits, because 10 pF lies inside their tables. ``tx_clk`` uses the
+       same pad cell as the data, and the transmit group sits on one clock
+       branch within 100 ps. The setup margin is derived (about 0.8 ns in
+       mode A).
+     - timing sign-off, electrical check, in func_a and func_b at both
+       corners (planned)
+   * - 7
+     - The timer pairs data launched with a rising ``tx_clk`` edge against
+       that same edge and reports about -1.5 to -2 ns of hold slack.
+     - medium
+     - A one-cycle multicycle hold from the core clock to the transmit
+       ports, with a written reason and a testbench assertion that the
+       transmit registers load only in the tx phase.
+     - timing sign-off; assertion in workload (planned)
+   * - 8
+     - Twenty outputs switching into 10 pF and a core supply pair on the
+       east edge leave room for one I/O supply pair, for up to 0.5 A.
+     - medium
+     - The east edge has no core supply and at least two I/O pairs. The kit
+       gives no rule for outputs per supply pair, so that count is not
+       checked by any run.
+     - floorplan check of pad sides (planned); outputs per supply pair
+       unchecked
+   * - 9
+     - In shift mode ``ref_a`` and ``ref_b`` were undefined, so the clock
+       switch's synchronizers were unconstrained endpoints.
+     - medium
+     - Both references are defined in shift mode, clocking the switch only.
+     - timing sign-off in shift, early and full (planned)
+   * - 10
+     - With the core at 130 MHz and the receive clock at 58.7 MHz, the last
+       measurement word is readable about 44 cycles after the first, close
+       to the first use of y in update cycle 50.
+     - low
+     - The first measurement operand waits until the frame's trailer is
+       readable.
+     - mismatch with the receive clock at 58.7 MHz and the core at 130 MHz;
+       frame_errors (planned)
+   * - 11
+     - The horizon index advanced once per committed update, so every lost,
+       failed or aged frame shifted the setpoint table one entry late for
+       good.
+     - high
+     - The index follows the frame sequence numbers from the deframer, and
+       the gap is counted in ``LOST``.
+     - table_index, frame_errors (planned)
+   * - 12
+     - With one reference not running at power-up, the switch's registers
+       could start with that side enabled. Nothing could clear that enable,
+       so the selected side never started and the core had no clock.
+     - high
+     - While ``rst_n`` is low, the synchronizer and enable of the unselected
+       side are cleared asynchronously, so the selected reference alone
+       starts the clock.
+     - powerup (planned)
+   * - 13
+     - A deframer soft reset during an update could let the update read
+       measurement entries of the reset buffer, sending wrong drives, or
+       could release the buffer under a waiting sequencer and stall it.
+     - high
+     - An update that has not read its last measurement is abandoned with no
+       commit and no drive frame. The buffer's core side releases only when
+       the sequencer is idle.
+     - deframer_reset, resets_midtraffic (planned)

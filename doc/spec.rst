@@ -1,0 +1,624 @@
+Boarfish-LLRF Specification
+===========================
+
+Boarfish-LLRF is a model-predictive RF field controller for one cryomodule of
+eight coupled superconducting cavities. Every update takes eighteen 18-bit
+measurements from the downconverter board (cavity probe and klystron forward
+I/Q), corrects a 32-state observer of field, detuning and beam loading, applies
+precomputed gains over a four-step reference horizon, clips the eighteen drive
+values to their actuator limits and sends them to the modulator board.
+
+The chip is one flat level, ``boarfish``, with its pad ring, on IHP SG13G2. It
+contains a receive deframer and elastic buffer, a MAC array of ``LANES``
+lanes, eight coefficient banks, four horizon banks, the drive limiter and
+transmit framer, and a configuration ring with two capture buffers. The core
+runs at 130 MHz. ``LANES`` is 32 or 16 and only sets the update interval. The
+ports, the ring protocol and the registers are specified in the Boarfish-LLRF
+Interface document.
+
+Clocks and modes
+----------------
+
+=========== =================================== ========== ========== ========
+clock       source                              func_a     func_b     shift
+=========== =================================== ========== ========== ========
+ref_a       north pad, 130 MHz                  7.692 ns,  7.692 ns,  7.692 ns,
+                                                core       switch     switch
+ref_b       north pad, 117.4 MHz, asynchronous  8.518 ns,  8.518 ns,  8.518 ns,
+            to ref_a                            switch     core       switch
+rx_clk      west pad, asynchronous              15.385 ns  17.036 ns  none
+tx_div      divider register after its buffer   core / 2   core / 2   scan / 2
+tx_clk      forwarded on the tx_clk pad         15.385 ns  17.036 ns  80 ns
+ring_clk    north pad, asynchronous             100 ns     100 ns     100 ns
+scan_clk    south pad                           none       none       40 ns
+=========== =================================== ========== ========== ========
+
+"switch" means that the reference clocks only the clock switch's own registers
+in that mode. ``core_clk`` is created at the switch output only where the flow
+needs it.
+
+======= ========= =========== =========
+mode    ref_sel   test_mode   scan_en
+======= ========= =========== =========
+func_a  0         0           0
+func_b  1         0           0
+shift   any       1           1
+======= ========= =========== =========
+
+In test mode every register except those of the clock switch runs on
+``scan_clk`` through a clock multiplexer at the root of its domain
+(``clk_core``, ``clk_rx``, ``clk_ring``). Setup uncertainty is 3% of each
+period and hold uncertainty 50 ps.
+
+Reference conditioning
+~~~~~~~~~~~~~~~~~~~~~~
+
+The input pad (``sg13g2_IOPadIn``) rises fast and falls slowly, and its fall
+delay grows with the edge time at the pad. At the slow corner it rises in
+0.13 ns and falls in 0.68 ns for a fast edge, and in 1.25 ns for an edge of
+1 ns (20% to 80%). Without correction the low phase of ``ref_a`` at the pad
+output would be 3.30 ns for a fast edge and 2.72 ns for a 1 ns edge.
+
+The board must drive ``ref_a`` and ``ref_b`` with edges of at most 0.8 ns from
+20% to 80% of the swing.
+
+Each reference passes one conditioning stage, ``out = in AND delayed(in)``, so
+the rising edge is delayed by the chain and the falling edge is not. The chain
+is one ``sg13g2_dlygate4sd3_1``, with a rising lag of about 0.65 ns at the slow
+corner (an estimate from the kit's Liberty tables, with 30 fF on the pad output
+and no wire). The narrowest phase is the low phase of ``ref_a`` at the fast
+corner with a 0.8 ns edge, at about 3.4 ns; a 1 ns edge would leave about
+3.28 ns there, which is why the edge rate is bounded. A second delay cell
+(``sg13g2_dlygate4sd1_1``) would cover 1 ns edges but leave the high phase at
+the slow corner with a fast edge at 3.49 ns, and cost about 0.3 ns of the
+insertion budget. The cells behind the stage (switch, multiplexer, tree) move
+the phases by a few tens of picoseconds more. The closing simulation measures
+the phases at the root on the routed netlist at the slow, typical and fast
+corners.
+
+Clock switch
+~~~~~~~~~~~~
+
+The switch selects ``ref_a`` when ``ref_sel`` is 0 and ``ref_b`` when it is 1.
+The strap may change while the chip runs.
+
+* Each side has a request, ``sel_a = ~ref_sel & ~enable_b`` and
+  ``sel_b = ref_sel & ~enable_a``, synchronized by two registers on the rising
+  edge of its own reference.
+* The synchronized request loads an enable register on the falling edge of the
+  same reference.
+* ``clk = (ref_a & enable_a) | (ref_b & enable_b)``, built from instantiated
+  kit cells so that synthesis keeps the structure.
+
+A side is enabled only after the other side's enable has fallen, and every
+enable changes while its own reference is low. The output phases are
+therefore never shortened, and during a change only the low phase is
+stretched. A change of ``ref_sel``
+takes effect after at most three periods of the old reference and three of the
+new one. While ``rst_n`` is low, the synchronizer and enable of the side that
+``ref_sel`` does not select are cleared asynchronously, so the selected
+reference alone starts the core clock even when the other one is not running.
+If the cleared side was the running one, the core clock may end with a short
+pulse, which is harmless because every register on it is held in reset.
+The switch's registers stay on the references in test mode and are never
+scanned.
+
+In ``func_a`` the timing constraints hold ``enable_a`` at 1 and ``enable_b`` at
+0 by case analysis on the enable registers' outputs, and the reverse in
+``func_b``.
+
+Update schedule
+---------------
+
+An update is a pass over the MAC array. In each busy cycle one 18-bit operand
+is broadcast to every lane, and each lane multiplies it by its own 16-bit
+coefficient and accumulates. The observer has 32 rows of 68 operands and the
+drive 18 rows of 56 operands, whatever the lane count.
+
+========= ========================================== ============== =========
+phase     operands, in order                         cycles a pass  rows
+========= ========================================== ============== =========
+observer  x[0..31], u[0..17], y[0..17]               68             32
+drive     r[0..23], x'[0..31]                        56             18
+========= ========================================== ============== =========
+
+With N lanes the observer takes 32/N passes (rows pN to pN+N-1 in pass p) and
+the drive ceil(18/N) passes (rows qN to qN+N-1, rows from 18 on idle). The
+sequencer issues the operands of a pass in consecutive cycles and may stall
+only between passes, except that the first measurement operand waits for the
+frame check (see Measurement frames).
+
+==== ================== ================ ============== ==============
+N    busy cycles C      interval T       rate, mode A   rate, mode B
+==== ================== ================ ============== ==============
+32   68 + 56 = 124      128              1.016 MHz      917 kHz
+16   136 + 112 = 248    252              516 kHz        466 kHz
+==== ================== ================ ============== ==============
+
+The interval T = C + 4 includes four write slots after every update. They are
+always kept, even with a frame waiting, and they are where ring accesses to
+the core land when the array is busy.
+
+Lanes with no row in a pass have their multiplier, accumulator and coefficient
+registers clock-gated. Their rounding stage and result chain stage keep
+running, because results of the previous pass may still be passing through
+them. Results leave the array on a shift chain, one a cycle, lane 0 first.
+Drive values pass the limiter as they leave the chain.
+
+Latency
+~~~~~~~
+
+The first drive word must leave the pins within T + 16 core cycles of the
+measurement frame's last word, 144 cycles at 32 lanes. The estimate at
+32 lanes, with the receive clock at half the core clock, counts from the last
+word at the pins.
+
+========================================================= ==========
+step                                                      core cycle
+========================================================= ==========
+first word at the pins (17 receive periods earlier)       -34
+first word readable in the core, update starts            -28
+last drive operand issued (124 busy cycles)               +95
+row 0 leaves the chain (broadcast, multiplier, rounding)  +102
+limiter                                                   +103
+tx phase, east registers and pads                         +106
+========================================================= ==========
+
+The trailer of the frame is readable about 8 cycles after the last word, well
+before the first measurement operand at update cycle 50 (+22). A frame may
+wait up to 16 cycles for the array before the age rule drops it, so the
+latency is at most about 122 cycles. At 16 lanes the estimate is about 230
+against 268. The workload run of the testbench measures the figure.
+
+Arithmetic
+----------
+
+Measurements, states, references and drives are 18-bit two's complement.
+Coefficients are 16-bit two's complement, with 12 fractional bits (4096 is
+1.0).
+
+* Each product is 34 bits and is accumulated exactly in 40 bits. 68 products
+  of at most 2^32 cannot overflow.
+* A row result is ``(acc + 2048) >>> 12``, an arithmetic shift, so halves round
+  towards plus infinity (2048 gives 1, -2048 gives 0, -2049 gives -1).
+* The result saturates to the range -131072 to 131071. Every saturated row
+  result increments ``SATURATIONS``.
+* Observer row m: ``x'[m] = result(sum over k of A[m][k] * op[k])`` with
+  ``op[0..31] = x[0..31]`` (committed state), ``op[32..49] = u[0..17]``
+  (previous limited drive), ``op[50..67] = y[0..17]`` (measurement words 0 to
+  17 of the frame).
+* Drive row d: ``v[d] = result(sum over k of K[d][k] * op[k])`` with
+  ``op[0..23] = r[0..23]`` and ``op[24..55] = x'[0..31]``.
+* Limiter: ``u'[d]`` is ``max_d`` if ``v[d] > max_d``, else ``min_d`` if
+  ``v[d] < min_d``, else ``v[d]``. The maximum is tested first, so with
+  ``min_d > max_d`` the output is ``max_d`` above the maximum and ``min_d``
+  otherwise. Every clipped value increments ``CLIPS``. The limits reset to
+  -131072 and 131071.
+* Commit: ``x := x'`` and ``u := u'``. Both reset to 0.
+* The drive frame carries ``u'[0..17]`` in order.
+
+An update abandoned at its frame check counts nothing, because no result has
+left the array by then. An update cut by an elastic-buffer reset at 16 lanes
+may already have counted the saturations of its first observer pass. Clips are
+counted only by updates that commit. The reference model of the project
+follows this section bit for bit.
+
+Memories and word layouts
+-------------------------
+
+================== ================================ ===== ========================
+memory             macro                            count size (um)
+================== ================================ ===== ========================
+coefficient bank   RM_IHPSG13_1P_256x64_c2_bm_bist  8     784.48 x 118.78
+horizon bank       RM_IHPSG13_1P_512x64_c2_bm_bist  4     784.48 x 191.34
+capture buffer     RM_IHPSG13_2P_256x32_c2_bm_bist  2     702.83 x 136.97
+================== ================================ ===== ========================
+
+Each macro sits behind its own wrapper (``sram_coefficient``,
+``sram_horizon``, ``sram_capture``) with ``A_DLY`` and ``B_DLY`` tied to 1 and
+the BIST inputs held inactive. SRAM contents are never cleared by a reset.
+
+Coefficient banks
+~~~~~~~~~~~~~~~~~
+
+Gain set s (0 or 1) uses words 128s + w of every bank, w = 0 to 123. Words 124
+to 127 of each set are unused. Bank b serves lanes l = b*N/8 + j, j = 0 to
+N/8 - 1. A word holds four coefficients, those of its N/8 lanes over 32/N
+consecutive cycles. The coefficient for lane j at cycle offset c
+(c = 0 to 32/N - 1) is in bits ``[16*(c*N/8 + j) +: 16]``.
+
+======== ================================================ ================
+phase    word w for pass p or q, cycle t                  coefficient
+======== ================================================ ================
+observer p*(68*N/32) + floor(t/(32/N)), t = 0 to 67       A[p*N + l][t]
+drive    68 + q*(56*N/32) + floor(t/(32/N)), t = 0 to 55  K[q*N + l][t]
+======== ================================================ ================
+
+The cycle offset is c = t mod (32/N). Drive rows from 18 on hold any value. At
+32 lanes, word w is operand t = w of the observer and word 68 + t is operand t
+of the drive, and lane 4b + j uses bits ``[16j +: 16]`` of bank b. At 16 lanes
+the observer passes use words 0 to 33 and 34 to 67 and the drive passes words
+68 to 95 and 96 to 123. A gain set needs 3,184 coefficients of the 3,968 that
+its 124 words in the eight banks hold.
+
+Each bank is read once every 32/N busy cycles. The active gain set changes
+only between updates (see the Interface document, section Gain set).
+
+Horizon banks
+~~~~~~~~~~~~~
+
+Bank h holds horizon step h + 1. Table entry i (0 to 255) uses words 2i and
+2i + 1 of every bank.
+
+======== =============== =============== ===============
+word     bits [17:0]     bits [35:18]    bits [53:36]
+======== =============== =============== ===============
+2i       r[6h]           r[6h + 1]       r[6h + 2]
+2i + 1   r[6h + 3]       r[6h + 4]       r[6h + 5]
+======== =============== =============== ===============
+
+Bits [63:54] are ignored. For each step the six references are setpoint I,
+setpoint Q, beam-loading I, beam-loading Q, feed-forward I and feed-forward Q.
+
+Each bank is read twice an update (words 2i and 2i + 1), during the observer
+phase. A read takes two cycles: the address is held, the bank is not accessed
+in the following cycle, and the capture register loads in the second cycle.
+The slow-corner clock-to-output of the bank (6.4 to 6.6 ns) leaves no room in
+one cycle, so this path has a two-cycle setup exception, backed by a
+testbench assertion that the bank is never accessed in the cycle after a read.
+
+Capture buffers
+~~~~~~~~~~~~~~~
+
+After arm and trigger, every committed update writes one word
+``{update_count[13:0], value[17:0]}`` to each buffer at addresses 0, 1 and so
+on up to 255, then sets done. ``update_count`` is the value of ``UPDATES``
+after this commit. The value is chosen by the buffer's field of
+``CAPTURE_SELECT``.
+
+============= ===================
+code          value
+============= ===================
+0 to 31       x'[code]
+32 to 49      u'[code - 32]
+50 to 67      y[code - 50]
+68 to 127     0
+============= ===================
+
+Port A is written on the core clock. Port B is read on ``ring_clk``, and only
+after done.
+
+Measurement frames
+------------------
+
+A frame is ``rx_frame`` high for consecutive ``rx_clk`` cycles, with one
+``rx_data`` word a cycle. A good frame has exactly 18 words. Frames are
+separated by at least one cycle with ``rx_frame`` low.
+
+Frame sequence
+~~~~~~~~~~~~~~
+
+The deframer keeps an 8-bit frame sequence counter, cleared only by ``rst_n``.
+It counts every rising edge of the sampled strobe, including frames ignored
+during a deframer reset and frames dropped for lack of room. The sequence
+number of a frame is the count before its own increment, so the first frame
+after ``rst_n`` has sequence 0.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+The buffer has 32 entries of 20 bits ``{first, last, data[17:0]}``, with Gray
+pointers and two-stage synchronizers in each direction.
+
+* At a frame's first word the write side checks the free entries. With fewer
+  than 19 free, the whole frame is dropped and nothing is written.
+* Otherwise at most 18 words are written, word 0 with ``first = 1``, followed
+  by one trailer ``{first = 0, last = 1, data[17] = ok, data[7:0] = sequence}``.
+* The trailer is written in the cycle after the 18th word, or in the first
+  cycle in which the strobe is seen low, whichever comes first.
+* ``ok`` is 1 exactly when the strobe was high for 18 cycles and low in the
+  cycle after word 17.
+* A short frame (strobe low after k < 18 words) keeps its k words and gets
+  ``ok = 0``.
+* A long frame (strobe still high after word 17) gets its trailer with
+  ``ok = 0`` in that cycle, and its later words are discarded until the strobe
+  is low again.
+
+Update start and frame check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An update starts when the head entry is the first entry of a frame, readable
+in the core, and the array is idle after its four write slots. The first
+measurement operand (observer cycle 50) is issued only when the frame's
+trailer is readable. With ``ok = 0`` the update is abandoned: ``ABANDONED`` is
+incremented, the frame's entries are popped, nothing is committed and no drive
+frame is sent.
+
+Age rule
+~~~~~~~~
+
+A frame whose first entry has been readable for more than 16 core cycles
+without its update starting is dropped whole and ``AGED`` is incremented. Its
+entries are popped as they arrive, up to and including its trailer. This keeps
+the latency bounded when the receive and core clocks come from different
+references.
+
+Table index
+~~~~~~~~~~~
+
+The horizon table has L entries, 1 to 256 (``TABLE_LENGTH`` holds L - 1). The
+core keeps ``tab_index``, ``last_seq`` and ``have_prev``. For every frame that
+reaches the core, whether it is updated, abandoned or aged, the following is
+done at its trailer:
+
+* ``delta = (seq - last_seq) mod 256`` if ``have_prev``, else 0
+* ``tab_index = (tab_index + delta) mod L``
+* ``LOST += delta - 1`` if ``have_prev`` and ``delta > 0``
+* ``last_seq = seq`` and ``have_prev = 1``
+
+An updated frame reads horizon entry ``tab_index`` as it stands after this
+step. The index therefore follows the frames at the pins, and a frame that is
+lost, fails its check or ages never shifts the table for the frames after it.
+``rst_n`` clears ``tab_index``, ``last_seq`` and ``have_prev``. The core soft
+reset keeps them, so frames missed during that reset are counted as lost and
+the index stays in step with the board. A write of v to ``TABLE_INDEX`` sets
+``tab_index = v`` and ``have_prev = 0``, so the next frame uses entry v mod L.
+
+The board must send frames no faster than one every T core cycles. Frames
+sent faster wait, and are then aged or dropped for lack of room, and counted.
+
+Transmit
+--------
+
+``tx_clk`` is the core clock divided by two. The divider is a register on the
+core clock that toggles every cycle, is reset by ``rst_n`` only, and drives a
+kit buffer whose output is the ``tx_div`` clock and the ``tx_clk`` pad. The
+clock runs whenever the core clock runs, and is low while ``rst_n`` is low.
+
+The transmit registers run on the core clock and load only in the tx phase,
+the core cycle in which ``tx_div`` is high. The data therefore changes at the
+pins near the falling edge of ``tx_clk``, one core period before the rising
+edge on which the board samples it. A drive frame is ``tx_frame`` high for 18
+``tx_clk`` periods with ``tx_data`` carrying ``u'[0]`` to ``u'[17]``.
+``tx_frame`` and ``tx_data`` are 0 outside frames.
+
+The timer pairs data launched at a core edge with the coinciding ``tx_clk``
+edge for hold. A one-cycle multicycle hold from the core clock to the
+transmit ports moves that check to the right edge. Its reason is the tx-phase
+load enable, which a testbench assertion checks on every transmit register
+load.
+
+Resets
+------
+
+=================== ======================= ================================ ===========
+reset               source                  clears                           minimum
+=================== ======================= ================================ ===========
+rst_n               pad, active low,        every register of every domain,  2 us
+                    asynchronous            configuration included
+core soft reset     CONTROL bit 0, level    sequencer, state x, drive u,     1 us
+                                            MAC array, limiter, transmit
+                                            framer, capture control, the
+                                            elastic buffer
+deframer soft reset CONTROL bit 1, level    deframer, the elastic buffer     1 us
+=================== ======================= ================================ ===========
+
+``rst_n`` reaches the core, rx and ring domains through one reset synchronizer
+each, which asserts asynchronously and releases after two edges of its own
+clock. The soft resets are ring-domain register bits and reach their domains
+through synchronizers of the same kind. In test mode every reset synchronizer
+passes its raw input. Every control register (state machines, valid bits,
+pointers, synchronizer stages and the ring's forwarding strobe) is cleared
+asynchronously by its domain's reset, and data-only registers are qualified by
+a cleared valid bit.
+
+What each reset does
+~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` clears the whole chip except SRAM contents: counters, configuration
+registers, the frame sequence counter, the table index and ``CONTROL``
+included. While it is low, ``ring_out``, ``ring_frame_out``, ``tx_clk``,
+``tx_frame`` and ``tx_data`` are 0.
+
+The core soft reset stops the core datapath. An update in progress is
+abandoned, ``x`` and ``u`` are cleared, a drive frame in progress ends with
+``tx_frame`` low, and capture is disarmed. Counters, limits, ``TABLE_LENGTH``,
+the table index state, ``CAPTURE_SELECT`` and the gain set with any pending
+swap are kept. The ``tx_clk`` divider keeps running.
+
+The deframer soft reset stops the receive side. Frames at the pins are
+ignored, but still counted by the sequence counter. The core keeps running and
+sends no drive frame until frames arrive again.
+
+The elastic buffer is reset as one unit by any of the three resets. Its reset
+is asserted in both domains at once. An update that has not yet read its last
+measurement word is abandoned with no commit and no drive frame and is not
+counted in ``ABANDONED``. An update that has read all its measurements
+completes normally. The release is a handshake: the core side releases first,
+and only when the sequencer is idle, and then the rx side releases. After the
+release the deframer accepts a frame only once it has seen ``rx_frame`` low,
+so a frame cut by the reset is never taken in part.
+
+No port accepts a transfer while the logic behind it is in reset. Frames at
+``rx_frame`` are ignored while the deframer or the buffer is in reset. A ring
+access to a core resource while the core is in reset is answered with error
+and has no effect. After ``rst_n`` the ring node forwards and executes nothing
+until it has seen ``ring_frame_in`` low. Drive frames are sent only by a core
+out of reset.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Every reset is asserted asynchronously, so its length is set by what must
+happen while it is held: clocks that must start, and synchronizers that must
+see their own clock edges. Each synchronizer chain is given two edges of its
+own clock plus one period for the phase at which the reset arrives.
+
+For ``rst_n``, with the selected reference, ``rx_clk`` and ``ring_clk``
+running:
+
+============================================ ============================= ==========
+what must happen                             edges                         mode B
+============================================ ============================= ==========
+clock switch starts the selected reference   two rising and one falling    34 ns
+                                             edge, plus one period
+core reset synchronizer, after the switch    three core periods            26 ns
+rx reset synchronizer                        three rx_clk periods          51 ns
+ring reset synchronizer                      three ring_clk periods        300 ns
+elastic buffer                               asserted in both domains by
+                                             rst_n directly, no handshake
+                                             until release                 none
+============================================ ============================= ==========
+
+The longest is the ring domain at 300 ns. ``rst_n`` must be held low for at
+least 2 us, which covers that more than six times over. If the forwarding strobe of the ring were flushed instead
+of cleared, it would need 32 more ``ring_clk`` cycles (3.2 us).
+
+For a soft reset, the bit must cross into the core (three core periods) and
+the buffer reset must reach the rx side (three ``rx_clk`` periods), about
+77 ns in mode B. A soft-reset bit must stay set for at least 1 us. Setting and
+clearing it takes two ring frames, at least 104 ``ring_clk`` cycles (10.4 us)
+apart, so in practice it is always longer.
+
+After any reset the buffer handshake takes up to three core and three rx
+periods before frames are accepted again. The first ring access to the core
+after a soft reset arrives at least 10.4 us later and finds the core running.
+
+Floorplan
+---------
+
+The die is square. The coefficient banks and their lanes stand in two tile
+columns, west and east, each as wide as a 256x64 bank (784.48 um). In each
+column two tiles are stacked, and each tile is a lane band between two banks
+whose pin edges face it (the upper bank unrotated, pins down, and the lower
+bank flipped, pins up). Each lane sits in the slot under its own
+coefficient pins, so no coefficient bus crosses an SRAM. The middle banks of
+a column (banks 1 and 2 in the west, 5 and 6 in the east) lie back to back.
+
+================== ======== ======================== ==============
+tile               column   banks                    lanes (N = 32)
+================== ======== ======================== ==============
+north-west         west     0 (pins down), 1 (up)    0 to 7
+south-west         west     2 (pins down), 3 (up)    8 to 15
+north-east         east     4 (pins down), 5 (up)    16 to 23
+south-east         east     6 (pins down), 7 (up)    24 to 31
+================== ======== ======================== ==============
+
+Between the columns runs the spine, from north to south. It holds the state
+registers, the drive history, the horizon operand register, the broadcast
+root, the sequencer, the limiter and, at the die centre, the clock root. The
+broadcast enters each lane band from the spine, so the state vector never
+needs Metal5 over an SRAM. Results return to the spine on the chain.
+
+The horizon banks form two rows at the south, banks 0 and 1 pins down above a
+read channel and banks 2 and 3 pins up below it. The read registers sit in
+that channel, which joins the spine. The capture buffers sit at the north
+corners, pins down, with the ring logic and the clock entry between them. The
+rx capture registers and the buffer storage form a strip along the west pads,
+and the transmit group stands along the east pads.
+
+Every SRAM is placed unrotated or flipped about its horizontal axis, so its
+Metal4 supply pins run north to south and the Metal5 straps cross them.
+
+========= =======================================================================
+pad side  ports
+========= =======================================================================
+west      rx_clk, rx_frame, rx_data[17:0], core and I/O supplies
+east      tx_clk, tx_frame, tx_data[17:0], at least two IOVdd/IOVss pairs, no
+          core supply
+north     ref_a, ref_b, ring_clk, ring_in, ring_frame_in, ring_out,
+          ring_frame_out, core and I/O supplies
+south     ref_sel, rst_n, test_mode, scan_en, scan_clk, scan_in[5:0],
+          scan_out[5:0], core and I/O supplies
+========= =======================================================================
+
+Clock pads sit in the middle of their edges. There are 64 signal pads.
+
+Power uses Metal1 rails, TopMetal1 vertical and TopMetal2 horizontal straps
+with the core ring, and Metal5 straps over the SRAMs. Signals use Metal1 to
+Metal5.
+
+Sizes and margins
+-----------------
+
+Area
+~~~~
+
+The SRAM area is 8 x 0.0932 + 4 x 0.1501 + 2 x 0.0963 = 1.538 mm2 from the
+LEF sizes. A halo of 10 um around each macro brings it to 1.80 mm2.
+
+The pad ring takes about 340 um a side: 140 um of seal ring and bond pad,
+180 um of I/O cell and about 20 um of core ring. A die of at most 7 mm2 is at
+most 2,646 um square, so the core is at most 1,966 um square (3.86 mm2), and
+each edge holds at most 25 pads of 80 um with supply pads included.
+
+Utilization is the standard-cell area over the core area left after the SRAMs
+and their halos, and the target is 66%. The core side is therefore
+``sqrt(cells / 0.66 + 1.80 mm2)``, and the die limit allows at most
+(3.86 - 1.80) x 0.66 = 1.36 mm2 of placed standard cells.
+
+=================================== =============== ============ =========
+placed standard cells               core side       die side     die
+=================================== =============== ============ =========
+1.25 mm2 (planning estimate, N=32)  1,922 um        2,602 um     6.77 mm2
+1.36 mm2 (limit)                    1,965 um        2,645 um     7.00 mm2
+=================================== =============== ============ =========
+
+A lane is estimated at about 1,600 cells and 25,000 um2, so 32 lanes take
+about 0.80 mm2 and leave up to 0.56 mm2 for everything else within the limit.
+At 16 lanes the rest may take up to 0.96 mm2. ``LANES`` must divide 32, so 32
+is used if the first synthesis places within 1.36 mm2, otherwise 16. These
+figures are estimates until the first synthesis replaces them.
+
+In each column the SRAMs stack to 994.8 um. At 1,922 um of core height that
+leaves about 927 um for two lane bands, the horizon channel and the halos.
+Eight lanes at 66% need about 303,000 um2, a band of about 386 um over the
+column width, so the horizon channel gets about 45 um. The spine is about
+1,922 - 2 x 784.5 - 40 = 313 um wide, less the rx strip and transmit group.
+
+Clock
+~~~~~
+
+The insertion delay from any clock pad through the conditioning stage and both
+multiplexers to the registers must stay under 3.5 ns in each mode, and the
+core skew under 0.6 ns. Port registers of each clock stay within 300 ps of
+that clock's mean arrival. The budget at the slow corner:
+
+============================================= ==========
+stage                                         budget
+============================================= ==========
+pad and conditioning stage (rising edge)      0.9 ns
+clock switch and scan multiplexer             0.6 ns
+route from the north pads to the die centre   0.4 ns
+tree from the centre to the registers         1.6 ns
+============================================= ==========
+
+These are slow-corner estimates from the Liberty tables. The pad's slow
+rising input edge and the 0.65 ns conditioning lag leave the tree about 1.6 ns
+rather than 1.8 ns. ``scan_clk`` enters from the south at
+about the same distance from the centre as the references from the north.
+
+Transmit margin
+~~~~~~~~~~~~~~~
+
+The board samples ``tx_data`` on rising ``tx_clk`` with 6.0 ns of setup and
+1.5 ns of hold, into 10 pF. The margin in mode A at the slow corner, with the
+pad delays into 10 pF (about 4.1 ns rising) taken from the pad tables
+(estimate):
+
+=================================================== ============
+item                                                ns
+=================================================== ============
+data change to the next sampling edge (one core     7.69
+period)
+board setup                                         -6.00
+setup uncertainty, 3% of 15.385 ns                  -0.46
+5% on-chip variation on both pad delays             -0.41
+skew within the transmit group                      -0.10
+divider buffer ahead of the tx_clk pad              +0.10
+margin                                              about 0.8
+=================================================== ============
+
+In mode B the core period is 8.52 ns and the margin is about 1.6 ns. The hold
+margin is about 5.6 ns in mode A, because the data changes half a ``tx_clk``
+period after the sampling edge.
