@@ -6,6 +6,7 @@ module drive_limiter (
     input  wire [323:0] limit_min,
     input  wire [323:0] limit_max,
     output wire [4:0]   drive_row,
+    output wire         limited_valid,
     output wire [17:0]  limited_value,
     output wire         clipped
 );
@@ -35,8 +36,38 @@ module drive_limiter (
     wire above = $signed(drive_value) > $signed(maximum);
     wire below = $signed(drive_value) < $signed(minimum);
 
-    assign drive_row = row;
-    assign limited_value = above ? maximum : (below ? minimum : drive_value);
-    assign clipped = drive_valid & (above | below);
+    // compare stage
+    reg        valid_compared;
+    reg [4:0]  row_compared;
+    reg [17:0] value_compared;
+    reg [17:0] minimum_compared;
+    reg [17:0] maximum_compared;
+    reg        above_compared;
+    reg        below_compared;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_compared <= 1'b0;
+            row_compared <= 5'd0;
+            value_compared <= 18'd0;
+            minimum_compared <= 18'd0;
+            maximum_compared <= 18'd0;
+            above_compared <= 1'b0;
+            below_compared <= 1'b0;
+        end else begin
+            valid_compared <= drive_valid;
+            row_compared <= row;
+            value_compared <= drive_value;
+            minimum_compared <= minimum;
+            maximum_compared <= maximum;
+            above_compared <= above;
+            below_compared <= below;
+        end
+    end
+
+    assign drive_row = row_compared;
+    assign limited_valid = valid_compared;
+    assign limited_value = above_compared ? maximum_compared : (below_compared ? minimum_compared : value_compared);
+    assign clipped = valid_compared & (above_compared | below_compared);
 
 endmodule

@@ -30,6 +30,30 @@ module update_engine #(
 
     localparam CLASS_MEASUREMENT = 3'd3;
 
+    // ring access held in the core domain
+    // The bridge keeps its request stable until the acknowledge, but its
+    // registers sit on the ring clock. A core copy taken at the request keeps
+    // the address decode and write data out of the crossing's bound.
+    reg        access_request;
+    reg        access_write;
+    reg [15:0] access_address;
+    reg [63:0] access_data;
+
+    always @(posedge clk or negedge rst_datapath_n) begin
+        if (!rst_datapath_n)
+            access_request <= 1'b0;
+        else
+            access_request <= cfg_req;
+    end
+
+    always @(posedge clk) begin
+        if (cfg_req) begin
+            access_write <= cfg_write;
+            access_address <= cfg_address;
+            access_data <= cfg_wdata;
+        end
+    end
+
     // below 18 lanes the drive values leave in two bursts, so the frame
     // starts on the last one to keep its 18 words back to back
     localparam [4:0] TRANSMIT_ROW = (LANES >= 18) ? 5'd0 : 5'd17;
@@ -126,7 +150,7 @@ module update_engine #(
         .sequence_number(table_sequence),
         .length_minus_one(table_length),
         .write(table_write),
-        .write_value(cfg_wdata[7:0]),
+        .write_value(access_data[7:0]),
         .busy(table_busy),
         .index(table_index_value),
         .entry(table_entry),
@@ -149,7 +173,7 @@ module update_engine #(
                 .read(sequence_horizon_read | config_horizon_read[h]),
                 .write(config_horizon_write[h]),
                 .address(sequence_horizon_read ? sequence_horizon_address : config_horizon_address),
-                .write_data(cfg_wdata),
+                .write_data(access_data),
                 .read_data(horizon_data[64*h +: 64]),
                 .read_done(bank_done[h])
             );
@@ -161,6 +185,7 @@ module update_engine #(
     wire [4:0]  read_index;
     wire [17:0] operand;
     wire [4:0]  drive_row;
+    wire        limited_valid;
     wire [17:0] limited_value;
     wire        clipped;
     wire [4:0]  transmit_index;
@@ -178,7 +203,7 @@ module update_engine #(
         .state_write(state_write),
         .state_row(result_row),
         .state_value(result_value),
-        .drive_write(drive_write),
+        .drive_write(limited_valid),
         .drive_row(drive_row),
         .drive_value(limited_value),
         .measurement(measurement),
@@ -218,7 +243,7 @@ module update_engine #(
         .config_write(config_write),
         .config_bank_mask(config_bank_mask),
         .config_word(config_word),
-        .config_wdata(cfg_wdata),
+        .config_wdata(access_data),
         .config_rvalid(config_rvalid),
         .config_rdata(config_rdata)
     );
@@ -235,6 +260,7 @@ module update_engine #(
         .limit_min(limit_min),
         .limit_max(limit_max),
         .drive_row(drive_row),
+        .limited_valid(limited_valid),
         .limited_value(limited_value),
         .clipped(clipped)
     );
@@ -244,7 +270,7 @@ module update_engine #(
         .clk(clk),
         .rst_hard_n(rst_hard_n),
         .rst_n(rst_datapath_n),
-        .frame_ready(drive_write & (drive_row == TRANSMIT_ROW)),
+        .frame_ready(limited_valid & (drive_row == TRANSMIT_ROW)),
         .drive_word(transmit_word),
         .word_index(transmit_index),
         .tx_clk_out(tx_clk_out),
@@ -271,7 +297,7 @@ module update_engine #(
         .state_write(state_write),
         .state_row(result_row),
         .state_value(result_value),
-        .drive_write(drive_write),
+        .drive_write(limited_valid),
         .drive_row(drive_row),
         .drive_value(limited_value),
         .measurement_valid(issue_valid & (issue_class == CLASS_MEASUREMENT)),
@@ -292,10 +318,10 @@ module update_engine #(
         .clk(clk),
         .rst_hard_n(rst_hard_n),
         .rst_n(rst_datapath_n),
-        .cfg_req(cfg_req),
-        .cfg_write(cfg_write),
-        .cfg_address(cfg_address),
-        .write_data(cfg_wdata[17:0]),
+        .cfg_req(access_request),
+        .cfg_write(access_write),
+        .cfg_address(access_address),
+        .write_data(access_data[17:0]),
         .cfg_ack(cfg_ack),
         .cfg_rdata(cfg_rdata),
         .cfg_error(cfg_error),

@@ -1,0 +1,50 @@
+RTL_FILES := $(sort $(wildcard rtl/*.v))
+SDC_FILES := $(sort $(wildcard constraints/*))
+PLACED_DEF ?= build/flow/results/ihp-sg13g2/boarfish/base/3_place.def
+
+include tools/tools.mk
+-include flow/flow.mk
+
+.PHONY: lint test synth equiv early signoff clean clean-synth FORCE
+
+# A stage is rebuilt when the content of its inputs changes. Each stamp holds
+# the hashes of those inputs and is rewritten only when they differ, so its
+# date moves only with the content.
+define update_stamp
+@mkdir -p $(@D)
+@sha256sum $(1) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+lint:
+	$(lint_command)
+
+test:
+	$(test_command)
+
+# synthesis
+synth: build/synth/boarfish.v
+
+build/synth/inputs.sha256: FORCE
+	$(call update_stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl)
+
+build/synth/boarfish.v: build/synth/inputs.sha256
+	$(synth_command)
+
+# equivalence of the netlist with the RTL
+equiv: build/synth/boarfish.v
+	$(equiv_command)
+
+# constraints and taps on the placed design, all three modes
+early: $(PLACED_DEF)
+	signoff run signoff/boarfish.toml --early $(PLACED_DEF)
+
+signoff:
+	signoff run signoff/boarfish.toml
+
+clean: clean-synth
+
+clean-synth:
+	rm -rf build/synth build/equiv
+
+FORCE:

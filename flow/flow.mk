@@ -1,0 +1,80 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+TOOLS_MK ?= $(PROJECT_ROOT)/tools/tools.mk
+include $(TOOLS_MK)
+include $(PROJECT_ROOT)/flow/config.mk
+PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+
+FLOW_WORK = $(PROJECT_ROOT)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+FLOW_THREADS ?= 8
+
+# The layout stages start from the synthesized netlist: the copied netlist
+# and constraints are marked old, so the flow never synthesizes again.
+FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) \
+  OPENROAD_EXE=$(LAYOUT_TOOL) \
+  NUM_CORES=$(FLOW_THREADS) \
+  SYNTH_NETLIST_FILES=$(SYNTH_NETLIST_FILES) \
+  SDC_FILE=$(SDC_FILE) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+.PHONY: floorplan place cts route final check picture clean
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.def
+place: $(FLOW_RESULTS)/3_place.def
+cts: $(FLOW_RESULTS)/4_cts.def
+route: $(FLOW_RESULTS)/5_route.def
+final: $(FLOW_RESULTS)/6_final.def
+
+# netlist and constraints, with the files that the constraints source
+# A copy is made only when the content differs, so a netlist rewritten
+# unchanged leaves the layout stages alone.
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST_FILES)
+	mkdir -p $(FLOW_RESULTS)
+	cmp -s $< $@ || { cp $< $@ && rm -f $(FLOW_RESULTS)/1_synth.odb; }
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
+	mkdir -p $(FLOW_RESULTS)
+	changed=0; \
+	for file in $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl); do \
+	  target=$(FLOW_RESULTS)/$$(basename $$file); \
+	  [ $$file = $(SDC_FILE) ] && target=$@; \
+	  cmp -s $$file $$target || { cp $$file $$target && changed=1; }; \
+	done; \
+	[ $$changed = 0 ] || rm -f $(FLOW_RESULTS)/1_synth.odb
+
+# one database and one DEF for each stage
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) floorplan
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
+	$(FLOW_MAKE) place
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_MAKE) cts
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(FLOW_MAKE) route
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_MAKE) finish
+
+$(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(LAYOUT_TOOL) -exit $(PROJECT_ROOT)/flow/write_def.tcl
+
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(ADDITIONAL_LEFS)
+
+# floorplan targets on the placed design
+check: $(FLOW_RESULTS)/3_place.def
+	python3 $(PROJECT_ROOT)/flow/check_floorplan.py --def $< --config $(PROJECT_ROOT)/flow/config.mk \
+	  --lef $(LAYOUT_LEFS)
+
+# openroad's offscreen save_image wrote no file here, so the picture is drawn by KLayout
+picture: $(FLOW_RESULTS)/3_place.def
+	PICTURE_DEF=$< PICTURE_PNG=$(FLOW_WORK)/place.png LEF_FILES="$(LAYOUT_LEFS)" \
+	  $(PYTHON_EXE) $(PROJECT_ROOT)/flow/picture.py
+
+clean:
+	rm -rf $(FLOW_WORK)

@@ -1,0 +1,15 @@
+# propagated clocks and port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# setup and hold repair on the real clock arrivals
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_worst_slack -max
+report_worst_slack -min
