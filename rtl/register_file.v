@@ -79,11 +79,11 @@ module register_file #(
     reg [17:0] minimum [0:17];
     reg [17:0] maximum [0:17];
     reg [15:0] updates_total;
-    reg [15:0] abandoned_count;
-    reg [15:0] aged_count;
-    reg [15:0] lost_total;
-    reg [15:0] clip_count;
-    reg [15:0] saturation_count;
+    reg [31:0] abandoned_count;
+    reg [31:0] aged_count;
+    reg [31:0] lost_total;
+    reg [31:0] clip_count;
+    reg [31:0] saturation_count;
 
     // an access starts in a window between updates, away from a table step
     wire start = pending & (waiting == WAIT_NONE) & ~cfg_ack & access_window & ~table_busy & (select_free | ~spine_hit);
@@ -147,15 +147,15 @@ module register_file #(
                 8'h08:
                     register_data[15:0] = updates_total;
                 8'h09:
-                    register_data[15:0] = abandoned_count;
+                    register_data[31:0] = abandoned_count;
                 8'h0A:
-                    register_data[15:0] = aged_count;
+                    register_data[31:0] = aged_count;
                 8'h0B:
-                    register_data[15:0] = lost_total;
+                    register_data[31:0] = lost_total;
                 8'h0C:
-                    register_data[15:0] = clip_count;
+                    register_data[31:0] = clip_count;
                 8'h0D:
-                    register_data[15:0] = saturation_count;
+                    register_data[31:0] = saturation_count;
                 8'hFF: begin
                     register_data = {32'd0, 24'hB0F100, LANE_CODE};
                     register_error = cfg_write;
@@ -270,21 +270,28 @@ module register_file #(
     wire clear_clips = register_write & (a[7:0] == 8'h0C);
     wire clear_saturations = register_write & (a[7:0] == 8'h0D);
 
+    // the event counters stop at their maximum rather than wrap
+    wire [32:0] abandoned_sum = {1'b0, clear_abandoned ? 32'd0 : abandoned_count} + {32'd0, abandon};
+    wire [32:0] aged_sum = {1'b0, clear_aged ? 32'd0 : aged_count} + {32'd0, aged};
+    wire [32:0] lost_sum = {1'b0, clear_lost ? 32'd0 : lost_total} + (lost_valid ? {25'd0, lost_count} : 33'd0);
+    wire [32:0] clip_sum = {1'b0, clear_clips ? 32'd0 : clip_count} + {32'd0, clip};
+    wire [32:0] saturation_sum = {1'b0, clear_saturations ? 32'd0 : saturation_count} + {32'd0, saturation};
+
     always @(posedge clk or negedge rst_hard_n) begin
         if (!rst_hard_n) begin
             updates_total <= 16'd0;
-            abandoned_count <= 16'd0;
-            aged_count <= 16'd0;
-            lost_total <= 16'd0;
-            clip_count <= 16'd0;
-            saturation_count <= 16'd0;
+            abandoned_count <= 32'd0;
+            aged_count <= 32'd0;
+            lost_total <= 32'd0;
+            clip_count <= 32'd0;
+            saturation_count <= 32'd0;
         end else begin
             updates_total <= (clear_updates ? 16'd0 : updates_total) + {15'd0, commit};
-            abandoned_count <= (clear_abandoned ? 16'd0 : abandoned_count) + {15'd0, abandon};
-            aged_count <= (clear_aged ? 16'd0 : aged_count) + {15'd0, aged};
-            lost_total <= (clear_lost ? 16'd0 : lost_total) + (lost_valid ? {8'd0, lost_count} : 16'd0);
-            clip_count <= (clear_clips ? 16'd0 : clip_count) + {15'd0, clip};
-            saturation_count <= (clear_saturations ? 16'd0 : saturation_count) + {15'd0, saturation};
+            abandoned_count <= abandoned_sum[32] ? 32'hFFFF_FFFF : abandoned_sum[31:0];
+            aged_count <= aged_sum[32] ? 32'hFFFF_FFFF : aged_sum[31:0];
+            lost_total <= lost_sum[32] ? 32'hFFFF_FFFF : lost_sum[31:0];
+            clip_count <= clip_sum[32] ? 32'hFFFF_FFFF : clip_sum[31:0];
+            saturation_count <= saturation_sum[32] ? 32'hFFFF_FFFF : saturation_sum[31:0];
         end
     end
 

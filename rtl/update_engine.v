@@ -312,6 +312,7 @@ module update_engine #(
     );
 
     // registers and ring accesses
+    // ABANDONED counts failed frame checks only; an update cut by a buffer reset is not counted
     register_file #(
         .LANES(LANES)
     ) u_registers (
@@ -330,7 +331,7 @@ module update_engine #(
         .table_busy(table_busy),
         .swap_point(swap_point),
         .commit(commit),
-        .abandon(update_abandon),
+        .abandon(update_abandon & ~eb_reset_active),
         .aged(frame_aged),
         .lost_valid(lost_valid),
         .lost_count(lost_count),
