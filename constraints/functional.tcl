@@ -117,3 +117,23 @@ set asynchronous_inputs [get_ports {rst_n ref_sel scan_in[*]}]
 set_input_delay -clock $reference 0.0 $asynchronous_inputs
 set_max_delay $core_period -ignore_clock_latency -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs
+
+# scan lockup latches
+# Where a chain passes from one clock domain to the next, the layout puts a
+# lockup latch between them. In the functional modes scan_en is 0, so the
+# register after a lockup latch never loads from it. The path still crosses
+# clocks, so it keeps the crossing bound of one core period and no hold
+# check. The latches exist only after scan stitching.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches] > 0} {
+    set_max_delay $core_period -ignore_clock_latency -from $lockup_latches
+    set_false_path -hold -from $lockup_latches
+}
+
+# scan outputs
+# Outside shift the chain ends still drive scan_out, which nothing on the
+# board samples and for which the specification gives no budget. They keep a
+# bound of one core period from their registers and no hold check.
+set scan_outputs [get_ports {scan_out[*]}]
+set_max_delay $core_period -to $scan_outputs
+set_false_path -hold -to $scan_outputs
