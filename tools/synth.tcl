@@ -24,6 +24,10 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# Each MAC lane stays a module of its own, so that every cell of a lane
+# carries the lane's name and the floorplan can keep the lane in its slot.
+set_keep_hierarchy mac_lane
+
 read_rtl -top boarfish [lsort [glob $root/rtl/*.v]]
 link_design boarfish
 
