@@ -12,6 +12,10 @@ set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds rst_n high for the whole shift, as the specification's
+# test protocol states, so it carries no edge to time against scan_clk.
+set_case_analysis 1 [get_ports rst_n]
+
 # The timer's check of clocks at registers does not see the case analysis
 # on the muxes. Combinational copies of scan_clk at the core and ring roots
 # give those registers one clock each.
@@ -27,7 +31,7 @@ create_generated_clock -name ring_clk -combinational -source [get_ports scan_clk
 set_clock_uncertainty -setup 3.0 [get_clocks ring_clk]
 
 # tester timing
-set tester_inputs [get_ports {rx_clk ring_clk rx_frame rx_data[*] ring_in ring_frame_in rst_n test_mode scan_en scan_in[*]}]
+set tester_inputs [get_ports {rx_clk ring_clk rx_frame rx_data[*] ring_in ring_frame_in test_mode scan_en scan_in[*]}]
 set_input_delay -clock scan_clk -max 10.0 $tester_inputs
 set_input_delay -clock scan_clk -min 0.0 $tester_inputs
 set_output_delay -clock scan_clk -max 10.0 [all_outputs]
@@ -44,10 +48,10 @@ set switch_enables [get_cells -hierarchical *u_clock_switch.u_enable_*]
 set_max_delay 7.692 -ignore_clock_latency -from $switch_enables -to [get_clocks {ref_a ref_b}]
 set_false_path -hold -from $switch_enables -to [get_clocks {ref_a ref_b}]
 
-# strap and reset into the switch
+# strap into the switch
 set_input_delay -clock scan_clk -max 10.0 [get_ports ref_sel]
 set_input_delay -clock scan_clk -min 0.0 [get_ports ref_sel]
-set switch_inputs [get_ports {ref_sel rst_n}]
+set switch_inputs [get_ports ref_sel]
 set_max_delay 17.692 -ignore_clock_latency -from $switch_inputs -to [get_clocks {ref_a ref_b}]
 set_false_path -hold -from $switch_inputs -to [get_clocks {ref_a ref_b}]
 

@@ -262,6 +262,7 @@ def main():
         in_pad = pad_of_pin.get(f"scan_in[{k}]")
         net = loads.get((out_pad, "c2p"))
         length = 0
+        inversions = 0
         reached = False
         seen = set()
         while net is not None and net not in seen:
@@ -282,9 +283,14 @@ def main():
                 net = loads.get((instance, "D"))
             elif re.match(r"sg13g2_(buf|dlygate)", master):
                 net = loads.get((instance, "A"))
+            elif master.startswith("sg13g2_inv"):
+                # timing repair may rebuffer a chain with inverter pairs
+                inversions += 1
+                net = loads.get((instance, "A"))
             else:
                 break
-        record(f"scan chain {k}", reached and length > 0, f"{length} registers")
+        record(f"scan chain {k}", reached and length > 0 and inversions % 2 == 0,
+               f"{length} registers, {inversions} inverters")
         chains += reached and length > 0
     record("six scan chains", chains == SCAN_CHAINS, f"{chains}")
     record("every scan register on a chain", chained == scan_flops, f"{len(chained)} of {len(scan_flops)}")

@@ -30,8 +30,9 @@ export DIE_AREA = 0 0 2600 2600
 export CORE_AREA = 340.32 340.2 2259.36 2259.18
 # Placement repair adds the scan enable tree and fanout and slew buffers.
 # The core is sized for the placed cell area, taken as the netlist's (with
-# scan flops) times this ratio of placed to floorplan area from the last run.
-export PLACEMENT_CELL_GROWTH = 1.089
+# scan flops) times this ratio of placed to floorplan area, measured on the
+# 16-lane netlist at placement.
+export PLACEMENT_CELL_GROWTH = 1.071
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
@@ -50,7 +51,9 @@ export DONT_BUFFER_PORTS = 1
 
 # placement
 export PLACE_DENSITY = 0.72
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven placement keeps each lane's multiplier and accumulator
+# together; without it lane nets ran up to a millimetre.
+export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # clock tree

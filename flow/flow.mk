@@ -78,3 +78,16 @@ picture: $(FLOW_RESULTS)/3_place.def
 
 clean:
 	rm -rf $(FLOW_WORK)
+
+# slow-corner slack of a stage in each mode, ideal clocks before the tree
+TIMING_MODES = func_a func_b shift
+timing-%: $(FLOW_RESULTS)/%.odb
+	for mode in $(TIMING_MODES); do \
+	  ODB_FILE=$< MODE=$$mode STAGE=$* MODE_SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc \
+	  CLOCK_TREE_BUILT=$$(case $* in 2_*|3_*) echo 0;; *) echo 1;; esac) \
+	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SUMMARY_FILE=$(FLOW_WORK)/timing_$*_$$mode.txt \
+	  $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/flow/timing_summary.tcl \
+	    > $(FLOW_WORK)/timing_$*_$$mode.log 2>&1 || exit 1; \
+	done
+	cat $(FLOW_WORK)/timing_$*_*.txt
