@@ -4,9 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Every finding
 below has a failing case, and each fix is part of the Boarfish-LLRF
-Specification. Rows 11 to 13 come from a second review of the fixed plan. The
-last column names the testbench run or flow step that covers the case. None of
-them exists yet, so every entry is planned.
+Specification. Rows 11 to 13 come from a second review of the fixed plan, and
+rows 14 and 15 were found during implementation. The last column names the
+testbench run or flow step that covers the case, marked "planned" where it
+has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -24,19 +25,20 @@ them exists yet, so every entry is planned.
      - high
      - The observer always has 32 states, and fewer lanes run more passes
        (N = 32 or 16). Utilization is taken over the core left after SRAMs
-       and halos. The lane count is the largest that fits 7 mm2.
-     - synthesis cell and area count, floorplan check, workload at 32 and
-       16 lanes (planned)
+       and halos. The lane count is the largest that fits 7 mm2, which the
+       first synthesis showed to be 16.
+     - synthesis at 32 and at 16 lanes; floorplan script (6.68 mm2 at
+       16 lanes); floorplan check; workload at 16 lanes
    * - 2
      - The reference input pad rises in 0.13 ns and falls in 0.68 ns at the
        slow corner, so the low phase of ``ref_a`` is 3.30 ns before the
        switch, under the required 3.4 ns, and worse for slower board edges.
      - high
      - A conditioning stage after each reference pad delays the rising edge.
-       The board's edges are limited to 1 ns (20% to 80%) and the stage is
+       The board's edges are limited to 0.8 ns (20% to 80%) and the stage is
        sized for that at all three corners.
-     - switch, with delays at the slow, typical and fast corners; timing
-       sign-off pulse width (planned)
+     - switch; gate-level switch simulation at the slow, typical and fast
+       corners (planned); timing sign-off pulse width (planned)
    * - 3
      - With the core on ``ref_b`` and the receive clock still at 65 MHz, a
        frame arrives every 115.6 core cycles against 124 busy cycles, so the
@@ -46,16 +48,17 @@ them exists yet, so every entry is planned.
      - A frame whose first word has waited more than 16 core cycles is
        dropped whole and counted in ``AGED``. The four write slots are always
        kept.
-     - mismatch, switch (planned)
+     - mismatch, switch
    * - 4
      - A core soft reset held for 4 us with frames flowing either leaves a
        stale frame to be used afterwards, or leaves the Gray pointers in
        disagreement so that overwritten entries are read as frames.
      - high
      - The elastic buffer is reset as one unit by every reset, asserted in
-       both domains and released by a handshake. The deframer then waits for
+       both domains (for a soft reset the rx side follows the core side) and
+       released by a handshake. The deframer then waits for
        a low strobe.
-     - resets_midtraffic, resets_minimum (planned)
+     - resets_midtraffic, resets_minimum
    * - 5
      - Gating the clock of idle lanes also froze their result chain stages,
        so in the drive phase x'[18..31] never left lanes 18 to 31 and the
@@ -63,8 +66,8 @@ them exists yet, so every entry is planned.
      - medium
      - Only the multiplier, accumulator and coefficient registers of an idle
        lane are gated. Rounding and the chain stage keep running.
-     - workload at 32 and 16 lanes against the reference model; mutants on
-       the gate enables (planned)
+     - workload at 16 lanes against the reference model; mutants (the
+       general draw, which includes lane registers)
    * - 6
      - Every output pad's maximum capacitance is under 2.7 pF at the slow
        corner, so the 10 pF transmit load fails the electrical check, and the
@@ -75,8 +78,8 @@ them exists yet, so every entry is planned.
        same pad cell as the data, and the transmit group sits on one clock
        branch within 100 ps. The setup margin is derived (about 0.8 ns in
        mode A).
-     - timing sign-off, electrical check, in func_a and func_b at both
-       corners (planned)
+     - timing sign-off and electrical check in func_a and func_b, slow and
+       fast corners (planned)
    * - 7
      - The timer pairs data launched with a rising ``tx_clk`` edge against
        that same edge and reports about -1.5 to -2 ns of hold slack.
@@ -84,7 +87,8 @@ them exists yet, so every entry is planned.
      - A one-cycle multicycle hold from the core clock to the transmit
        ports, with a written reason and a testbench assertion that the
        transmit registers load only in the tx phase.
-     - timing sign-off; assertion in workload (planned)
+     - transmit-phase assertion in every bench run; timing sign-off
+       (planned)
    * - 8
      - Twenty outputs switching into 10 pF and a core supply pair on the
        east edge leave room for one I/O supply pair, for up to 0.5 A.
@@ -92,14 +96,13 @@ them exists yet, so every entry is planned.
      - The east edge has no core supply and at least two I/O pairs. The kit
        gives no rule for outputs per supply pair, so that count is not
        checked by any run.
-     - floorplan check of pad sides (planned); outputs per supply pair
-       unchecked
+     - floorplan check of pad sides; outputs per supply pair unchecked
    * - 9
      - In shift mode ``ref_a`` and ``ref_b`` were undefined, so the clock
        switch's synchronizers were unconstrained endpoints.
      - medium
      - Both references are defined in shift mode, clocking the switch only.
-     - timing sign-off in shift, early and full (planned)
+     - timing sign-off in shift (planned)
    * - 10
      - With the core at 130 MHz and the receive clock at 58.7 MHz, the last
        measurement word is readable about 44 cycles after the first, close
@@ -108,7 +111,7 @@ them exists yet, so every entry is planned.
      - The first measurement operand waits until the frame's trailer is
        readable.
      - mismatch with the receive clock at 58.7 MHz and the core at 130 MHz;
-       frame_errors (planned)
+       mode_b; frame_errors
    * - 11
      - The horizon index advanced once per committed update, so every lost,
        failed or aged frame shifted the setpoint table one entry late for
@@ -116,7 +119,7 @@ them exists yet, so every entry is planned.
      - high
      - The index follows the frame sequence numbers from the deframer, and
        the gap is counted in ``LOST``.
-     - table_index, frame_errors (planned)
+     - table_index, frame_errors
    * - 12
      - With one reference not running at power-up, the switch's registers
        could start with that side enabled. Nothing could clear that enable,
@@ -125,7 +128,7 @@ them exists yet, so every entry is planned.
      - While ``rst_n`` is low, the synchronizer and enable of the unselected
        side are cleared asynchronously, so the selected reference alone
        starts the clock.
-     - powerup (planned)
+     - powerup; gate-level switch simulation (planned)
    * - 13
      - A deframer soft reset during an update could let the update read
        measurement entries of the reset buffer, sending wrong drives, or
@@ -134,4 +137,26 @@ them exists yet, so every entry is planned.
      - An update that has not read its last measurement is abandoned with no
        commit and no drive frame. The buffer's core side releases only when
        the sequencer is idle.
-     - deframer_reset, resets_midtraffic (planned)
+     - resets_midtraffic; deframer_reset (a reset in each cycle of an
+       update). Its first run found ``ABANDONED`` counting updates that the
+       buffer reset cuts (60 after 75 resets); the engine now counts failed
+       frame checks only, and the run passes.
+   * - 14
+     - The ring header leaves the chip before the data words arrive, so an
+       error flag for each word cannot be carried in it.
+     - medium
+     - The header's error bit covers op 3 and the base address only. Later
+       words at refused addresses are skipped without a flag, and the
+       Interface document requires a master to keep each frame within one
+       row of the address map.
+     - ring_traffic (op 3, and a capture read before done); a refused
+       later word is not exercised
+   * - 15
+     - A single delay cell in the conditioning stage keeps the low phase of
+       ``ref_a`` at 3.4 ns only for board reference edges up to 0.8 ns (20%
+       to 80%). A 1 ns edge leaves about 3.28 ns.
+     - medium
+     - The edge rate is specified as at most 0.8 ns. A second delay cell
+       would cover 1 ns but shorten the high phase and cost insertion delay.
+     - gate-level switch simulation at the slow, typical and fast corners
+       (planned)

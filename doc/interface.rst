@@ -50,7 +50,7 @@ rx inputs        valid from 7.0 ns after a rising ``rx_clk`` until 1.0 ns
 tx outputs       setup 6.0 ns and hold 1.5 ns against rising ``tx_clk`` at
                  the pin, 10 pF on every output
 ring             45 ns input and output delay against ``ring_clk``
-references       edges of at most 1 ns from 20% to 80%
+references       edges of at most 0.8 ns from 20% to 80%
 ================ =============================================================
 
 Measurement frames
@@ -61,13 +61,14 @@ A frame is ``rx_frame`` high for 18 consecutive ``rx_clk`` cycles, with
 cycle. Frames are separated by at least one cycle with ``rx_frame`` low. A
 frame of any other length is taken as a failed frame and no drive frame
 answers it. The board sends frames no faster than one every update interval
-(128 core cycles at 32 lanes).
+(252 core cycles at 16 lanes, 1.94 us in mode A).
 
 Drive frames
 ------------
 
 A drive frame is ``tx_frame`` high for 18 ``tx_clk`` periods, with
-``tx_data`` carrying u'[0] to u'[17], one word a period. The board samples
+``tx_data`` carrying u'[0] to u'[17], one word a period, with no gap. The
+board samples
 both on rising ``tx_clk``. The outputs change near the falling edge of
 ``tx_clk``. Outside frames ``tx_frame`` and ``tx_data`` are 0. ``tx_clk`` runs
 whenever the core clock runs, and is low while ``rst_n`` is low. Every
@@ -97,7 +98,8 @@ Forwarding
 
 Every chip forwards every frame with a delay of exactly 32 ``ring_clk``
 cycles, so ``ring_out`` at cycle t is the possibly modified ``ring_in`` of
-cycle t - 32, and ``ring_frame_out`` likewise.
+cycle t - 32, and ``ring_frame_out`` likewise. The path is 32 registers: the
+input register, 30 stages and the output register.
 
 * A frame arriving with hop = 0 and done = 0 is executed by this chip. It
   leaves with done = 1, hop = 0xFF and the error bit described below.
@@ -115,20 +117,20 @@ Data word j of an executed frame addresses base + j.
 * op 0 executed: done = 1, error = 0, nothing else.
 * op 3 executed: done = 1, error = 1, nothing else.
 
-The read of word j is issued when the word starts to arrive and its data is
-needed 32 cycles (3.2 us) later, when the word starts to leave. A write is
+The read of word j is issued when the word starts to arrive and its data must
+be back 30 cycles (3.0 us) later, when the word starts to leave. A write is
 issued when its word is complete. An access to a core resource waits for an
 idle cycle of the array or a write slot, at most one update interval (2.15 us
 at 16 lanes in mode B) plus the handshake of the bridge (about 0.4 us), so the
-read deadline holds with about 0.7 us to spare.
+read deadline holds with about 0.4 us to spare.
 
 The header leaves before any data word has been executed, so the error bit
 cannot report the words themselves. It is decided when it leaves, from the op
 code and from the base address: error is 1 for op 3, and for a read or write
 whose base address is refused at that moment (see Refused accesses). A later
-word whose address is refused is skipped without a flag (a read leaves as
-zero). A ring master must therefore keep every word of a frame within one row
-of the address map.
+word whose address is refused is skipped without a flag: a read leaves as
+zero and a write is dropped. A ring master must therefore keep every word of a
+frame within one row of the address map.
 
 Refused accesses
 ~~~~~~~~~~~~~~~~
@@ -138,7 +140,8 @@ An access is refused, and has no effect, when:
 * its address is not in the map, or it writes a read-only register other than
   a counter, or it reads the coefficient broadcast range
 * it needs the core (every address except ``CONTROL`` and the capture buffers)
-  while ``CONTROL`` bit 0 is set
+  while ``CONTROL`` bit 0 is set, or while the core's reset, as the ring
+  domain sees it, is still asserted
 * it reads a capture buffer while capture is not armed and done as the ring
   domain sees it (the done level lags the core by up to three ``ring_clk``
   cycles)
@@ -173,13 +176,17 @@ address           contents                                             access re
 0x3020 + d        LIMIT_MIN[d], d = 0 to 17, 18-bit signed             rw     -131072
 0x3040 + d        LIMIT_MAX[d], d = 0 to 17, 18-bit signed             rw     131071
 0x3060 + m        STATE[m], committed x[m], m = 0 to 31, signed        r      0
-0x3080 + d        DRIVE[d], committed u[d], d = 0 to 17, signed        r      0
-0x30FF            ID, 0x0000_0000_B0F1_00NN with NN = LANES            r      constant
+0x3080 + d        DRIVE[d], u[d], d = 0 to 17, signed                  r      0
+0x30FF            ID, 0x0000_0000_B0F1_00NN with NN = LANES (0x10)     r      constant
 any other                                                              none
 ================= ==================================================== ====== ======================
 
 "wc" means that any write clears the counter, whatever its data, without
-error. Counters are cleared only by ``rst_n`` and by such a write. Every other
+error. Counters are cleared only by ``rst_n`` and by such a write. A clear and
+an event in the same cycle leave the counter at that event's count.
+``UPDATES`` wraps, and the other counters stop at 0xFFFF_FFFF. Their events
+are defined in the Specification, sections Arithmetic and Measurement
+frames. Every other
 register with a reset value is cleared by ``rst_n``. The core soft reset clears
 ``STATE``, ``DRIVE`` and the capture state of ``STATUS`` and nothing else in
 this table.
@@ -207,7 +214,8 @@ CAPTURE_SELECT   [6:0]  source of buffer 0
 
 A write of ``CAPTURE_CONTROL`` with both bits set arms and then triggers. A
 trigger while not armed is ignored. Arming during a capture restarts it at
-address 0. The capture source codes and the word format
+address 0. Whether an update is captured is decided at its commit, so a
+trigger in the write slots after an update takes effect from the next one. The capture source codes and the word format
 are given in the Specification, section Memories and word layouts.
 
 Gain set
@@ -227,8 +235,9 @@ Table index
 
 A read of ``TABLE_INDEX`` returns ``tab_index``. A write of v sets
 ``tab_index = v`` and clears ``have_prev``, so the next frame to reach the
-core uses entry v mod L and counts nothing as lost. A new ``TABLE_LENGTH``
-applies from the next frame's step. The rule itself is in the Specification,
+core uses entry v mod L and counts nothing as lost. ``tab_index``,
+``last_seq`` and ``have_prev`` are cleared by ``rst_n`` only and kept through a
+core soft reset. A new ``TABLE_LENGTH`` applies from the next frame's step. The rule itself is in the Specification,
 section Measurement frames.
 
 When requests meet
@@ -251,14 +260,21 @@ update                                      words. An entry spans two ring words
                                             update between them sees a half-written entry.
                                             The master writes entries the index will not
                                             reach before both words land.
-limit, capture-select or table-length       applies from the next update. An update always
-write during an update                      uses one set of values.
-STATE, DRIVE or STATUS read                 returns the values committed by the last update
-                                            before the access lands.
-counter clear and an increment in one cycle the counter takes that cycle's increment, so no
-                                            event is lost.
-TABLE_INDEX write and the step of an aged   the write is applied after the step, so the next
-frame in one cycle                          frame uses entry v mod L.
+capture-select or table-length write        applies from the next update, or the next
+                                            frame's step.
+limit write                                 applies to every drive value that reaches the
+                                            limiter after the write lands. In the write
+                                            slots these include the rows of the last drive
+                                            pass of the update just committed (rows 16 and
+                                            17 at 16 lanes), which are still in the array.
+STATE or STATUS read                        returns the values of the last update that
+                                            committed before the access lands.
+DRIVE, CLIPS or SATURATIONS read            in the write slots, the rows of the last drive
+                                            pass still show the previous update and are not
+                                            yet counted. After the slots every row shows the
+                                            update just committed.
+TABLE_INDEX write and a table step in one   the write lands first, so the stepping frame
+cycle                                       uses entry v mod L and counts nothing as lost.
 capture read against capture writes         refused with error until done is seen in the ring
                                             domain. After done the buffer is not written until
                                             it is armed again.
@@ -330,6 +346,7 @@ Known limitations
 ~~~~~~~~~~~~~~~~~
 
 If ``rx_clk`` stops inside a frame, the trailer never arrives and the update
-holds at its first measurement operand. Core accesses then wait, and a read
+holds at control count 49 of its first observer pass. Core accesses then
+wait, and a read
 that is not answered when its word starts to leave goes out as zero without a
 flag. A deframer soft reset abandons the update and frees the core.

@@ -12,8 +12,9 @@ The chip is one flat level, ``boarfish``, with its pad ring, on IHP SG13G2. It
 contains a receive deframer and elastic buffer, a MAC array of ``LANES``
 lanes, eight coefficient banks, four horizon banks, the drive limiter and
 transmit framer, and a configuration ring with two capture buffers. The core
-runs at 130 MHz. ``LANES`` is 32 or 16 and only sets the update interval. The
-ports, the ring protocol and the registers are specified in the Boarfish-LLRF
+runs at 130 MHz. The chip is built with ``LANES`` = 16, the top level's
+default. The RTL also takes 32, which only shortens the update interval, but a
+32-lane chip does not fit the die (see Sizes and margins). The ports, the ring protocol and the registers are specified in the Boarfish-LLRF
 Interface document.
 
 Clocks and modes
@@ -124,9 +125,8 @@ drive     r[0..23], x'[0..31]                        56             18
 
 With N lanes the observer takes 32/N passes (rows pN to pN+N-1 in pass p) and
 the drive ceil(18/N) passes (rows qN to qN+N-1, rows from 18 on idle). The
-sequencer issues the operands of a pass in consecutive cycles and may stall
-only between passes, except that the first measurement operand waits for the
-frame check (see Measurement frames).
+sequencer issues the operands of a pass in consecutive cycles and stalls only
+between passes or for the frame check (see Update start and frame check).
 
 ==== ================== ================ ============== ==============
 N    busy cycles C      interval T       rate, mode A   rate, mode B
@@ -137,38 +137,49 @@ N    busy cycles C      interval T       rate, mode A   rate, mode B
 
 The interval T = C + 4 includes four write slots after every update. They are
 always kept, even with a frame waiting, and they are where ring accesses to
-the core land when the array is busy.
+the core land when the array is busy. The slots follow the last drive operand,
+so they come before the results of the last drive pass leave the array. A
+ring access is copied into core registers one cycle after its request and is
+executed from that copy.
+
+The chip runs at 16 lanes, so T is 252 core cycles, which the workload run of
+the testbench measured. The specification's goal of 128 update cycles was set
+for 32 lanes and stays open.
 
 Lanes with no row in a pass have their multiplier, accumulator and coefficient
 registers clock-gated. Their rounding stage and result chain stage keep
 running, because results of the previous pass may still be passing through
 them. Results leave the array on a shift chain, one a cycle, lane 0 first.
-Drive values pass the limiter as they leave the chain.
+Drive values pass the limiter as they leave the chain. The limiter selects the
+row's limits a cycle ahead and compares in a pipeline stage of its own.
 
 Latency
 ~~~~~~~
 
 The first drive word must leave the pins within T + 16 core cycles of the
-measurement frame's last word, 144 cycles at 32 lanes. The estimate at
-32 lanes, with the receive clock at half the core clock, counts from the last
-word at the pins.
+measurement frame's last word, 268 cycles at 16 lanes. The steps below count
+from the last word at the pins, with the receive clock at half the core clock.
 
 ========================================================= ==========
 step                                                      core cycle
 ========================================================= ==========
 first word at the pins (17 receive periods earlier)       -34
 first word readable in the core, update starts            -28
-last drive operand issued (124 busy cycles)               +95
-row 0 leaves the chain (broadcast, multiplier, rounding)  +102
-limiter                                                   +103
-tx phase, east registers and pads                         +106
+trailer readable                                          about +8
+first measurement operand, control count 50 of pass 0     +22
+last drive operand issued (248 busy cycles)               +219
+row 17 leaves the limiter, drive frame starts             about +231
+tx phase, east registers and pads                         about +235
 ========================================================= ==========
 
-The trailer of the frame is readable about 8 cycles after the last word, well
-before the first measurement operand at update cycle 50 (+22). A frame may
-wait up to 16 cycles for the array before the age rule drops it, so the
-latency is at most about 122 cycles. At 16 lanes the estimate is about 230
-against 268. The workload run of the testbench measures the figure.
+At 16 lanes rows 0 to 15 leave the array during the second drive pass and
+rows 16 and 17 after it, so the drive frame waits for row 17 (see Transmit).
+The unit testbench of the update engine measured 234 cycles with an array
+latency of 8 cycles. The limiter's compare stage has added one cycle since,
+so the estimate is about 235. The workload and mode_b runs of the testbench
+measured 234, and the mismatch run, in which frames wait for the array, up to
+238. A frame may wait up to 16 cycles before the age rule drops it, which
+keeps the latency under the bound.
 
 Arithmetic
 ----------
@@ -182,7 +193,7 @@ Coefficients are 16-bit two's complement, with 12 fractional bits (4096 is
 * A row result is ``(acc + 2048) >>> 12``, an arithmetic shift, so halves round
   towards plus infinity (2048 gives 1, -2048 gives 0, -2049 gives -1).
 * The result saturates to the range -131072 to 131071. Every saturated row
-  result increments ``SATURATIONS``.
+  result increments ``SATURATIONS`` as it leaves the array.
 * Observer row m: ``x'[m] = result(sum over k of A[m][k] * op[k])`` with
   ``op[0..31] = x[0..31]`` (committed state), ``op[32..49] = u[0..17]``
   (previous limited drive), ``op[50..67] = y[0..17]`` (measurement words 0 to
@@ -194,14 +205,17 @@ Coefficients are 16-bit two's complement, with 12 fractional bits (4096 is
   ``min_d > max_d`` the output is ``max_d`` above the maximum and ``min_d``
   otherwise. Every clipped value increments ``CLIPS``. The limits reset to
   -131072 and 131071.
-* Commit: ``x := x'`` and ``u := u'``. Both reset to 0.
+* Commit: ``x := x'`` when the last drive operand is issued, and
+  ``u[d] := u'[d]`` as each value leaves the limiter. Both reset to 0.
 * The drive frame carries ``u'[0..17]`` in order.
 
 An update abandoned at its frame check counts nothing, because no result has
-left the array by then. An update cut by an elastic-buffer reset at 16 lanes
-may already have counted the saturations of its first observer pass. Clips are
-counted only by updates that commit. The reference model of the project
-follows this section bit for bit.
+left the array by then. ``SATURATIONS`` also counts the results of finished
+passes of an update that is abandoned later. At 16 lanes this happens to an
+update cut by an elastic-buffer reset in its second observer pass, which has
+already counted the saturations of its first. Clips are counted as drive
+values leave the limiter, so an abandoned update counts none. The reference
+model of the project follows this section bit for bit.
 
 Memories and word layouts
 -------------------------
@@ -270,10 +284,12 @@ testbench assertion that the bank is never accessed in the cycle after a read.
 Capture buffers
 ~~~~~~~~~~~~~~~
 
-After arm and trigger, every committed update writes one word
-``{update_count[13:0], value[17:0]}`` to each buffer at addresses 0, 1 and so
-on up to 255, then sets done. ``update_count`` is the value of ``UPDATES``
-after this commit. The value is chosen by the buffer's field of
+An update that commits while capture is armed and triggered and not done
+writes one word ``{update_count[13:0], value[17:0]}`` to each buffer, at
+addresses 0, 1 and so on up to 255, then sets done. Whether an update is
+captured is decided at its commit, and the word is written in the cycle after
+u'[17] leaves the limiter. ``update_count`` is the value of ``UPDATES`` after
+this commit. The value is chosen by the buffer's field of
 ``CAPTURE_SELECT``.
 
 ============= ===================
@@ -329,17 +345,20 @@ Update start and frame check
 
 An update starts when the head entry is the first entry of a frame, readable
 in the core, and the array is idle after its four write slots. The first
-measurement operand (observer cycle 50) is issued only when the frame's
-trailer is readable. With ``ok = 0`` the update is abandoned: ``ABANDONED`` is
-incremented, the frame's entries are popped, nothing is committed and no drive
-frame is sent.
+observer pass runs while the rest of the frame arrives. If no good trailer is
+readable at control count 49 of the pass, the pass stops there without
+issuing that operand (u[17]) and is replayed from its start once the trailer
+arrives, so the measurement operands from count 50 on always follow a checked
+frame. With ``ok = 0`` the update is abandoned: ``ABANDONED`` is incremented,
+the frame's entries are popped, nothing is committed and no drive frame is
+sent.
 
 Age rule
 ~~~~~~~~
 
-A frame whose first entry has been readable for more than 16 core cycles
-without its update starting is dropped whole and ``AGED`` is incremented. Its
-entries are popped as they arrive, up to and including its trailer. This keeps
+An update may start at most 16 core cycles after the head frame's first entry
+became readable. At 17 cycles the frame is dropped whole and ``AGED`` is
+incremented. Its entries are popped as they arrive, up to and including its trailer. This keeps
 the latency bounded when the receive and core clocks come from different
 references.
 
@@ -359,10 +378,11 @@ done at its trailer:
 An updated frame reads horizon entry ``tab_index`` as it stands after this
 step. The index therefore follows the frames at the pins, and a frame that is
 lost, fails its check or ages never shifts the table for the frames after it.
-``rst_n`` clears ``tab_index``, ``last_seq`` and ``have_prev``. The core soft
-reset keeps them, so frames missed during that reset are counted as lost and
-the index stays in step with the board. A write of v to ``TABLE_INDEX`` sets
-``tab_index = v`` and ``have_prev = 0``, so the next frame uses entry v mod L.
+``rst_n`` alone clears ``tab_index``, ``last_seq`` and ``have_prev``. The
+core soft reset keeps them, so frames missed during that reset are counted as
+lost and the index stays in step with the board. A write of v to
+``TABLE_INDEX`` sets ``tab_index = v`` and ``have_prev = 0``, so the next frame
+uses entry v mod L.
 
 The board must send frames no faster than one every T core cycles. Frames
 sent faster wait, and are then aged or dropped for lack of room, and counted.
@@ -380,7 +400,10 @@ the core cycle in which ``tx_div`` is high. The data therefore changes at the
 pins near the falling edge of ``tx_clk``, one core period before the rising
 edge on which the board samples it. A drive frame is ``tx_frame`` high for 18
 ``tx_clk`` periods with ``tx_data`` carrying ``u'[0]`` to ``u'[17]``.
-``tx_frame`` and ``tx_data`` are 0 outside frames.
+``tx_frame`` and ``tx_data`` are 0 outside frames. With 18 lanes or more the
+frame starts when row 0 leaves the limiter. Below 18 lanes the drive rows
+leave in more than one pass, so the frame starts when row 17 leaves the
+limiter and the 18 words are sent back to back.
 
 The timer pairs data launched at a core edge with the coinciding ``tx_clk``
 edge for hold. A one-cycle multicycle hold from the core clock to the
@@ -407,7 +430,8 @@ deframer soft reset CONTROL bit 1, level    deframer, the elastic buffer     1 u
 each, which asserts asynchronously and releases after two edges of its own
 clock. The soft resets are ring-domain register bits and reach their domains
 through synchronizers of the same kind. In test mode every reset synchronizer
-passes its raw input. Every control register (state machines, valid bits,
+passes its raw input, and the core soft reset is masked while ``test_mode`` is
+1, so shifting the ring registers cannot reset the core. Every control register (state machines, valid bits,
 pointers, synchronizer stages and the ring's forwarding strobe) is cleared
 asynchronously by its domain's reset, and data-only registers are qualified by
 a cleared valid bit.
@@ -430,8 +454,11 @@ The deframer soft reset stops the receive side. Frames at the pins are
 ignored, but still counted by the sequence counter. The core keeps running and
 sends no drive frame until frames arrive again.
 
-The elastic buffer is reset as one unit by any of the three resets. Its reset
-is asserted in both domains at once. An update that has not yet read its last
+The elastic buffer is reset as one unit by any of the three resets. ``rst_n``
+asserts its reset in both domains at once. A soft reset reaches the core side
+through a synchronizer, and the rx side follows the core side's hold through
+another, so in the rx domain it asserts about two ``rx_clk`` cycles later. An
+update that has not yet read its last
 measurement word is abandoned with no commit and no drive frame and is not
 counted in ``ABANDONED``. An update that has read all its measurements
 completes normally. The release is a handshake: the core side releases first,
@@ -474,9 +501,9 @@ The longest is the ring domain at 300 ns. ``rst_n`` must be held low for at
 least 2 us, which covers that more than six times over. If the forwarding strobe of the ring were flushed instead
 of cleared, it would need 32 more ``ring_clk`` cycles (3.2 us).
 
-For a soft reset, the bit must cross into the core (three core periods) and
-the buffer reset must reach the rx side (three ``rx_clk`` periods), about
-77 ns in mode B. A soft-reset bit must stay set for at least 1 us. Setting and
+For a soft reset, the request passes one ring register (one ``ring_clk``
+period), crosses into the core (three core periods), and the core side's hold
+must reach the rx side (three ``rx_clk`` periods), about 180 ns in mode B. A soft-reset bit must stay set for at least 1 us. Setting and
 clearing it takes two ring frames, at least 104 ``ring_clk`` cycles (10.4 us)
 apart, so in practice it is always longer.
 
@@ -496,12 +523,12 @@ coefficient pins, so no coefficient bus crosses an SRAM. The middle banks of
 a column (banks 1 and 2 in the west, 5 and 6 in the east) lie back to back.
 
 ================== ======== ======================== ==============
-tile               column   banks                    lanes (N = 32)
+tile               column   banks                    lanes (N = 16)
 ================== ======== ======================== ==============
-north-west         west     0 (pins down), 1 (up)    0 to 7
-south-west         west     2 (pins down), 3 (up)    8 to 15
-north-east         east     4 (pins down), 5 (up)    16 to 23
-south-east         east     6 (pins down), 7 (up)    24 to 31
+north-west         west     0 (pins down), 1 (up)    0 to 3
+south-west         west     2 (pins down), 3 (up)    4 to 7
+north-east         east     4 (pins down), 5 (up)    8 to 11
+south-east         east     6 (pins down), 7 (up)    12 to 15
 ================== ======== ======================== ==============
 
 Between the columns runs the spine, from north to south. It holds the state
@@ -545,36 +572,48 @@ Area
 ~~~~
 
 The SRAM area is 8 x 0.0932 + 4 x 0.1501 + 2 x 0.0963 = 1.538 mm2 from the
-LEF sizes. A halo of 10 um around each macro brings it to 1.80 mm2.
+LEF sizes. With a halo of three rows (11.34 um) around each macro, and the
+halos of neighbouring macros merged, the floorplan script counts 1.78 mm2.
 
 The pad ring takes about 340 um a side: 140 um of seal ring and bond pad,
 180 um of I/O cell and about 20 um of core ring. A die of at most 7 mm2 is at
-most 2,646 um square, so the core is at most 1,966 um square (3.86 mm2), and
-each edge holds at most 25 pads of 80 um with supply pads included.
+most 2,645 um square, so the core is at most about 1,965 um square
+(3.86 mm2), and each edge holds at most 25 pads of 80 um with supply pads
+included.
 
 Utilization is the standard-cell area over the core area left after the SRAMs
 and their halos, and the target is 66%. The core side is therefore
-``sqrt(cells / 0.66 + 1.80 mm2)``, and the die limit allows at most
-(3.86 - 1.80) x 0.66 = 1.36 mm2 of placed standard cells.
+``sqrt(cells / 0.66 + 1.78 mm2)``, and the die limit allows at most about
+(3.86 - 1.78) x 0.66 = 1.37 mm2 of placed standard cells. Placed cells are the
+synthesized cells plus about 15 um2 a register for scan, plus 15 to 20% for
+the clock tree and repair.
 
-=================================== =============== ============ =========
-placed standard cells               core side       die side     die
-=================================== =============== ============ =========
-1.25 mm2 (planning estimate, N=32)  1,922 um        2,602 um     6.77 mm2
-1.36 mm2 (limit)                    1,965 um        2,645 um     7.00 mm2
-=================================== =============== ============ =========
+The figures below are from synthesis at the slow corner with registers kept
+one to one, without pads and SRAMs. The 32-lane column adds 15% for the tree
+and repair. At 16 lanes the core and die sides are those of the floorplan
+script, which adds 9%, the ratio measured on the last placement.
 
-A lane is estimated at about 1,600 cells and 25,000 um2, so 32 lanes take
-about 0.80 mm2 and leave up to 0.56 mm2 for everything else within the limit.
-At 16 lanes the rest may take up to 0.96 mm2. ``LANES`` must divide 32, so 32
-is used if the first synthesis places within 1.36 mm2, otherwise 16. These
-figures are estimates until the first synthesis replaces them.
+=================================== ============== ==============
+item                                32 lanes       16 lanes
+=================================== ============== ==============
+cells                               84,232         55,290
+registers                           11,667         9,057
+standard-cell area                  1,267,713 um2  871,536 um2
+placed standard cells               about 1.65 mm2 1.09 mm2
+core side                           about 2,070 um 1,852 um
+die side                            about 2,750 um 2,585 um
+die                                 about 7.6 mm2  6.68 mm2
+=================================== ============== ==============
 
-In each column the SRAMs stack to 994.8 um. At 1,922 um of core height that
-leaves about 927 um for two lane bands, the horizon channel and the halos.
-Eight lanes at 66% need about 303,000 um2, a band of about 386 um over the
-column width, so the horizon channel gets about 45 um. The spine is about
-1,922 - 2 x 784.5 - 40 = 313 um wide, less the rx strip and transmit group.
+At 32 lanes the placed cells exceed the 1.37 mm2 that the die limit allows,
+and would still need 1.57 mm2 with 9%, so ``LANES`` is 16. The two runs differ
+by about 1,810 cells and 24,800 um2 a lane. At 16 lanes the die is set by the
+pads: 24 pad sites of 81 um on the longest side need 2,585 um, while the core
+with its pad ring would need 2,572 um (the script keeps 40 um for the core
+ring).
+
+In each column the SRAMs stack to 994.8 um. At 1,852 um of core height the
+floorplan script gives lane bands of 326.7 um and a spine of 283.2 um.
 
 Clock
 ~~~~~
@@ -587,15 +626,16 @@ that clock's mean arrival. The budget at the slow corner:
 ============================================= ==========
 stage                                         budget
 ============================================= ==========
-pad and conditioning stage (rising edge)      0.9 ns
+pad and conditioning stage (rising edge,      0.9 ns
+0.8 ns board edge)
 clock switch and scan multiplexer             0.6 ns
 route from the north pads to the die centre   0.4 ns
 tree from the centre to the registers         1.6 ns
 ============================================= ==========
 
-These are slow-corner estimates from the Liberty tables. The pad's slow
-rising input edge and the 0.65 ns conditioning lag leave the tree about 1.6 ns
-rather than 1.8 ns. ``scan_clk`` enters from the south at
+These are slow-corner estimates from the Liberty tables. The pad's delay for
+a 0.8 ns board edge and the 0.65 ns conditioning lag leave the tree about
+1.6 ns rather than 1.8 ns. ``scan_clk`` enters from the south at
 about the same distance from the centre as the references from the north.
 
 Transmit margin
