@@ -91,3 +91,10 @@ timing-%: $(FLOW_RESULTS)/%.odb
 	    > $(FLOW_WORK)/timing_$*_$$mode.log 2>&1 || exit 1; \
 	done
 	cat $(FLOW_WORK)/timing_$*_*.txt
+
+# routed slack and router violations against signoff/pending
+check-route: timing-5_route
+	python3 $(PROJECT_ROOT)/flow/check_flow.py \
+	  --summaries $(foreach mode,$(TIMING_MODES),$(FLOW_WORK)/timing_5_route_$(mode).txt) \
+	  --route-log $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/5_2_route.log \
+	  --pending $(PROJECT_ROOT)/signoff/pending

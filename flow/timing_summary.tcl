@@ -7,7 +7,11 @@ read_db $::env(ODB_FILE)
 set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
 read_sdc $::env(MODE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[string match {[56]_*} $::env(STAGE)]} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]

@@ -48,3 +48,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted after placement; the RTL ties scan_out low"
+
+[[mutants.keep]]
+module = "reference_conditioner"
+reason = "its delay cells are its function: the stage only moves the rising edge by about 0.65 ns, which a zero-delay simulation cannot see; the closing switch simulation with delays judges it"

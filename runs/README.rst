@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is one run of synthesis or of the layout flow at full size, on the
+commit named. Slack is the slow corner (1.08 V, 125 C) with 5% OCV and 3%
+setup uncertainty, in func_a unless the row says otherwise, from the flow's
+own timing target (``make -f flow/flow.mk timing-STAGE``): placement and tree
+stages use placement estimates with ideal clocks before the tree, routed stages
+use the platform's extraction rules. None of these figures is a sign-off
+result. Area is placed standard cells without pads, SRAMs or fill.
+
+=== ======= =================== ======== ======== ========= ======== === ====== ========== =============================================================
+run commit  stage reached       WNS (ns) TNS (ns) hold (ns) overflow DRC cells  area (um2) what it decided
+=== ======= =================== ======== ======== ========= ======== === ====== ========== =============================================================
+1   b9d1bc2 synthesis, 32 lanes n/a      n/a      n/a       n/a      n/a 84,154 1,267,713  32 lanes do not fit: LANES = 16
+2   b9d1bc2 synthesis, 16 lanes n/a      n/a      n/a       n/a      n/a 55,621 874,829    first 16-lane netlist
+3   b9d1bc2 placement           -5.22    -689     n/a       n/a      n/a n/a    n/a        re-read constraints after the scan swap, pipeline the limiter
+4   ede048b placement           -3.20    -186     n/a       n/a      n/a n/a    n/a        lanes spread over 1 mm by the placer
+5   (tree)  placement           -3.88    -225     n/a       n/a      n/a n/a    n/a        fenced lane regions squeeze the spine
+6   (tree)  placement           -0.40    -70      n/a       n/a      n/a n/a    n/a        timing-driven placement with named lanes
+7   (tree)  clock tree          -1.68    -2.0     +0.10     n/a      n/a n/a    n/a        lockup-latch crossings need a bound
+8   841389f detailed route      +0.673   0        -0.743    16,643   0   66,481 1,090,933  first route, hold open
+9   (tree)  clock tree          +0.454   0        +0.126    n/a      n/a n/a    n/a        regions with timing-driven placement: worse
+=== ======= =================== ======== ======== ========= ======== === ====== ========== =============================================================
+
+Rows marked (tree) ran on the working tree between the commits around them;
+the regions of runs 5 and 9 were never committed. The global-route overflow
+is the router's total over-capacity count; detailed routing cleared it.
+
+Records of the runs that decided something: ``synthesis-lanes.rst``, ``place-first.rst``, ``place-spread.rst``,
+``tree-first.rst`` and ``route-first.rst``.
