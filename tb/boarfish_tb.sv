@@ -166,6 +166,21 @@ module boarfish_tb;
         end
     end
 
+    bit  scan_on = 1'b0;
+
+    initial begin
+        forever begin
+            if (scan_on) begin
+                scan_clk = 1'b1;
+                #20.0;
+                scan_clk = 1'b0;
+                #20.0;
+            end else begin
+                #5.0;
+            end
+        end
+    end
+
     int unsigned ring_edges = 0;
     int unsigned rx_edges = 0;
 
@@ -186,6 +201,7 @@ module boarfish_tb;
     logic [17:0] limits_frames [0:8*18-1];
     logic [17:0] limits_drive [0:8*18-1];
     logic [31:0] limits_final [0:56];
+    logic [17:0] given_words [0:17];
 
     initial begin
         $readmemh("tests/cases/coefficient_words.hex", coefficient_words);
@@ -834,11 +850,11 @@ module boarfish_tb;
         last_header = response_header;
 
         // forwarding
-        // the first bit is sampled half a period after it is driven, and the
-        // answer launched 32 edges later is seen half a period after that
+        // a bit driven at a falling edge is sampled at the next rising edge and
+        // leaves at the 31st rising edge after that, so it is seen 32 periods on
         begin
             int delay;
-            delay = int'((response_time - send_time) / (2.0 * ring_half) + 0.5) - 1;
+            delay = int'((response_time - send_time) / (2.0 * ring_half));
             if (delay != 32)
                 fail($sformatf("ring forwarding delay %0d cycles", delay));
         end
@@ -1027,6 +1043,8 @@ module boarfish_tb;
                 rx_data <= workload_frames[18 * index + i];
             else if (source == 2 && i < 18)
                 rx_data <= limits_frames[18 * index + i];
+            else if (source == 3 && i < 18)
+                rx_data <= given_words[i];
             else
                 rx_data <= pattern_word(index, i);
         end
@@ -1289,6 +1307,9 @@ module boarfish_tb;
                     fail($sformatf("limits frame %0d word %0d: %05x, model %05x", n, d, 18'(history_u[n][d]), limits_drive[18 * n + d]));
         ring_period(LOAD_RING_PERIOD);
         check_final(limits_final, "limits");
+        run_row_bounds();
+        run_limit_bits();
+        check_counters_exact("limits at the bounds");
 
         // counters clear on a write
         clear_counters();
@@ -1297,6 +1318,79 @@ module boarfish_tb;
             if (counter_value[c] != 0)
                 fail($sformatf("counter %04x reads %0d after a clearing write", UPDATES + c, counter_value[c]));
         ring_period(RING_PERIOD);
+    endtask
+
+    // coefficient of operand t in every observer row, in a gain set image
+    task automatic set_observer_column(inout logic [63:0] image [0:123], input int operand, input logic [15:0] value);
+        int cycles_per_word;
+        int lanes_per_bank;
+        cycles_per_word = 32 / lanes;
+        lanes_per_bank = lanes / 8;
+        for (int pass = 0; pass < cycles_per_word; pass++) begin
+            int word;
+            int slot;
+            word = pass * (68 * lanes / 32) + operand / cycles_per_word;
+            slot = (operand % cycles_per_word) * lanes_per_bank;
+            for (int j = 0; j < lanes_per_bank; j++)
+                image[word][16 * (slot + j) +: 16] = value;
+        end
+    endtask
+
+    // every row result just inside and just outside both bounds
+    // x'[m] = -8 y[0] - y[1] / 4096, with y[1] on the rounding step
+    task automatic run_row_bounds();
+        logic [63:0] image [0:123];
+        int          operand_0 [0:3] = '{16384, 16384, -16384, -16384};
+        int          operand_1 [0:3] = '{2048, 2049, 2049, 2048};
+        int          expected [0:3] = '{-131072, -131072, 131071, 131071};
+        for (int w = 0; w < 124; w++)
+            image[w] = '0;
+        set_observer_column(image, 50, 16'h8000);
+        set_observer_column(image, 51, 16'hFFFF);
+        for (int w = 0; w < 124; w++)
+            ring_words[w] = image[w];
+        config_write(16'h0800 | 16'd128, 124, 1'b1);
+        write_one(GAIN_SWAP, 64'd1, 1'b1);
+        for (int n = 0; n < 4; n++) begin
+            longint saturations_before;
+            saturations_before = sb_saturations;
+            for (int i = 0; i < 18; i++)
+                given_words[i] = '0;
+            given_words[0] = 18'(operand_0[n]);
+            given_words[1] = 18'(operand_1[n]);
+            ring_period(RING_PERIOD);
+            send_words(MUST, 18, 3, 0);
+            rx_idle(rest_gap);
+            settle(2 * interval);
+            ring_period(LOAD_RING_PERIOD);
+            for (int m = 0; m < 32; m++)
+                if (sb_x[m] != expected[n])
+                    fail($sformatf("bound case %0d: scoreboard x[%0d] %0d, expected %0d", n, m, sb_x[m], expected[n]));
+            if (sb_saturations - saturations_before != ((n == 1 || n == 3) ? 32 : 0))
+                fail($sformatf("bound case %0d: %0d saturations in the scoreboard", n, sb_saturations - saturations_before));
+            check_state($sformatf("bound case %0d", n));
+        end
+    endtask
+
+    // the drive rows of the bound image give 0, so a limit pair at one
+    // extreme returns that extreme only if every bit of both limits is right
+    task automatic run_limit_bits();
+        int extreme [0:1] = '{131071, -131072};
+        for (int n = 0; n < 2; n++) begin
+            for (int d = 0; d < 18; d++)
+                ring_words[d] = 64'(longint'(extreme[n]));
+            config_write(LIMIT_MIN, 18, 1'b1);
+            config_write(LIMIT_MAX, 18, 1'b1);
+            ring_period(RING_PERIOD);
+            send_frame(MUST, 40 + n);
+            rx_idle(rest_gap);
+            settle(2 * interval);
+            ring_period(LOAD_RING_PERIOD);
+            for (int d = 0; d < 18; d++)
+                if (sb_u[d] != extreme[n])
+                    fail($sformatf("limit case %0d: scoreboard u[%0d] %0d", n, d, sb_u[d]));
+            check_state($sformatf("limit case %0d", n));
+        end
     endtask
 
     task automatic run_table_index();
@@ -1354,7 +1448,35 @@ module boarfish_tb;
             settle(2 * interval);
             check_read(TABLE_INDEX_REG, 64'(entry_for(frame_count - 1, frame_count - 1)), "TABLE_INDEX after write");
         end
+
+        // a short frame whose trailer is already in while it waits behind an update
+        // is aged, and the frame after it updates as usual
+        read_counters();
+        begin
+            logic [63:0] previous [0:5];
+            for (int c = 0; c < 6; c++)
+                previous[c] = counter_value[c];
+            send_frame(MUST, 30);
+            rx_idle(scaled(45) - 19);
+            send_words(MAY, 2, 0, 31);
+            rx_idle(rest_gap);
+            send_frame(MUST, 32);
+            rx_idle(rest_gap);
+            settle(2 * interval);
+            read_counters();
+            if (counter_value[2] != previous[2] + 1 || counter_value[1] != previous[1] || counter_value[0] != previous[0] + 2)
+                fail("a short frame waiting behind an update is not aged alone");
+        end
+        check_read(TABLE_INDEX_REG, 64'(entry_for(frame_count - 1, frame_count - 1)), "TABLE_INDEX after an aged short frame");
         check_state("table_index");
+
+        // LOST clears on a write of its own
+        if (counter_value[3] == 0)
+            fail("LOST is 0 before its clearing write");
+        ring_words[0] = 64'd7;
+        ring_write(LOST, 1, 0);
+        check_read(LOST, 64'd0, "LOST after a write");
+        check_read(AGED, counter_value[2], "AGED after a write to LOST");
     endtask
 
     task automatic run_switch();
@@ -1424,6 +1546,60 @@ module boarfish_tb;
         end
         ref_a_on = 1'b1;
         ref_b_on = 1'b1;
+        run_scan_forwarding();
+    endtask
+
+    // in test mode the ring runs on scan_clk, so a passing frame comes back
+    // 32 scan_clk cycles later with its hop count lowered
+    task automatic run_scan_forwarding();
+        logic [95:0] frame_in;
+        logic [95:0] frame_out;
+        int          bits;
+        int          seen;
+        judging = 1'b0;
+        scan_en = 1'b0;
+        test_mode = 1'b1;
+        scan_on = 1'b1;
+        repeat (8) @(negedge scan_clk);
+
+        frame_in = {8'd5, OP_WRITE, 1'b0, 1'b0, 4'd0, TABLE_LENGTH_REG, 64'h5A5A_0F0F_3C3C_9669};
+        frame_out = {8'd4, frame_in[87:0]};
+        bits = 96;
+        seen = 0;
+        fork
+            begin
+                for (int i = 0; i < bits; i++) begin
+                    ring_frame_in <= 1'b1;
+                    ring_in <= frame_in[95 - i];
+                    @(negedge scan_clk);
+                end
+                ring_frame_in <= 1'b0;
+                ring_in <= 1'b0;
+            end
+            begin
+                for (int cycle = 0; cycle < bits + 40; cycle++) begin
+                    bit expected;
+                    expected = cycle >= 32 && cycle < 32 + bits;
+                    if (ring_frame_out !== expected || (expected && ring_out !== frame_out[95 - (cycle - 32)])) begin
+                        if (seen == 0)
+                            fail($sformatf("test mode: ring_frame_out %b ring_out %b %0d scan_clk cycles after the frame starts",
+                                           ring_frame_out, ring_out, cycle));
+                        seen++;
+                    end
+                    @(negedge scan_clk);
+                end
+            end
+        join
+        if (seen != 0)
+            fail($sformatf("test mode: %0d of %0d cycles differ from the frame in, 32 scan_clk cycles later", seen, bits + 40));
+
+        // back to the functional mode through a chip reset
+        test_mode = 1'b0;
+        scan_on = 1'b0;
+        chip_reset(2000.0);
+        ring_sent = response_count;
+        judging = 1'b1;
+        read_lanes();
     endtask
 
     task automatic run_ring_traffic();
@@ -1444,6 +1620,21 @@ module boarfish_tb;
         for (int i = 0; i < 4; i++)
             if (read_words[i] !== sb_horizon[3][i])
                 fail($sformatf("horizon bank 3 word %0d reads %016x", i, read_words[i]));
+
+        // words 16 to 256 of each horizon bank, each against word 0
+        ring_period(LOAD_RING_PERIOD);
+        for (int h = 0; h < 4; h++) begin
+            for (int k = 4; k < 9; k++)
+                write_one(16'h1000 | 16'(512 * h) | 16'(1 << k), {10'd0, 18'(k), 18'(h), 18'(3 * k + h + 1)}, 1'b1);
+            for (int k = 3; k < 9; k++) begin
+                int word;
+                word = k == 3 ? 0 : 1 << k;
+                ring_read(16'h1000 | 16'(512 * h) | 16'(word), 1, 0);
+                if (read_words[0] !== sb_horizon[h][word])
+                    fail($sformatf("horizon bank %0d word %0d reads %016x", h, word, read_words[0]));
+            end
+        end
+        ring_period(RING_PERIOD);
         ring_read(16'h0800, 1, 1);
         ring_read(16'h3007, 1, 1);
         ring_read(16'h4000, 1, 1);
