@@ -55,4 +55,59 @@ cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml
 endef
 comma := ,
 
+# equivalence of the routed netlist with the RTL
+# Fill, taps, antenna diodes and the pad ring's spacer, supply and bond pad
+# cells are left out of the netlist. The scan outputs (tied low in the RTL)
+# are taken off the netlist, the reference and the synthesis stages, with
+# their pads. Scan enable is held low at the core side of its pad, because
+# pads are compared as boxes and a constant on the port stops there.
+EQUIV_ROUTE_DIR ?= $(realpath build)/equiv_route
+ROUTED_ODB ?= $(FLOW_RESULTS)/5_route.odb
+SCAN_OFF = python3 tools/equiv_scan_off.py --output scan_out --pads 'u_pad_scan_out_\d+'
+
+define equiv_route_command
+test -f $(ROUTED_ODB)
+mkdir -p $(EQUIV_ROUTE_DIR)/in
+ODB_FILE=$(ROUTED_ODB) NETLIST_FILE=$(EQUIV_ROUTE_DIR)/in/routed.v \
+  $(LAYOUT_TOOL) -exit flow/write_netlist.tcl
+cp $(EQUIV_ROUTE_DIR)/in/routed.v $(EQUIV_ROUTE_DIR)/in/net.v
+$(SCAN_OFF) --tie-low u_pad_scan_en:p2c $(EQUIV_ROUTE_DIR)/in/net.v
+rm -rf $(EQUIV_ROUTE_DIR)/in/stages
+cp -r build/synth/stages $(EQUIV_ROUTE_DIR)/in/stages
+$(SCAN_OFF) $(EQUIV_ROUTE_DIR)/in/stages/*.v
+$(SYNTH_TOOL) ref --top boarfish $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+  --findings $(EQUIV_ROUTE_DIR)/in/ref.found -o $(EQUIV_ROUTE_DIR)/in/ref.v $(RTL_FILES)
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+  "  - ['in/net.v', 'in/ref.v.boxes']" \
+  "verilog_design1_top: 'boarfish'" \
+  "verilog_design2_top: 'boarfish'" \
+  "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(EQUIV_LIBS)))]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: [$(EQUIV_CLOCKS)]" \
+  "constants: {scan_en: 0}" \
+  "control_rule: off" \
+  "hints: ['in/stages']" \
+  "budget_wall_s: 1800" \
+  "report_json: 'report.json'" \
+  "log_file: 'equiv.log'" > $(EQUIV_ROUTE_DIR)/job.yaml
+cd $(EQUIV_ROUTE_DIR) && $(EQUIV_TOOL) --config job.yaml
+endef
+
+# scan shift through every chain of the routed netlist
+SCAN_DIR ?= $(realpath build)/scan
+SCAN_NETLIST ?= $(SCAN_DIR)/routed.v
+
+define scan_flush_command
+test -f $(ROUTED_ODB)
+mkdir -p $(SCAN_DIR)
+ODB_FILE=$(ROUTED_ODB) NETLIST_FILE=$(SCAN_DIR)/routed.v $(LAYOUT_TOOL) -exit flow/write_netlist.tcl
+python3 tests/scan_chains.py --netlist $(SCAN_NETLIST) --output $(SCAN_DIR)/scan_chain_lengths.sv
+$(SIMULATOR) sim -f $(KIT_MODELS) -nospecify $(SCAN_NETLIST) $(SCAN_DIR)/scan_chain_lengths.sv \
+  tests/scan_flush_tb.sv --top scan_flush_tb --seed $(BENCH_SEED)
+endef
+
 endif
