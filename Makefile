@@ -5,7 +5,7 @@ PLACED_DEF ?= build/flow/results/ihp-sg13g2/boarfish/base/3_place.def
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: lint test synth equiv early signoff clean clean-synth FORCE
+.PHONY: lint test synth equiv equiv-route scan-flush early signoff clean clean-synth FORCE
 
 # A stage is rebuilt when the content of its inputs changes. Each stamp holds
 # the hashes of those inputs and is rewritten only when they differ, so its
@@ -20,6 +20,7 @@ lint:
 	$(lint_command)
 
 test:
+	python3 model/boarfish_model.py --selftest
 	$(test_command)
 
 # synthesis
@@ -34,6 +35,14 @@ build/synth/boarfish.v: build/synth/inputs.sha256
 # equivalence of the netlist with the RTL
 equiv: build/synth/boarfish.v
 	$(equiv_command)
+
+# equivalence of the routed netlist with the RTL, scan held off
+equiv-route:
+	$(equiv_route_command)
+
+# scan shift through every chain of the routed netlist
+scan-flush:
+	$(scan_flush_command)
 
 # constraints and taps on the placed design, all three modes
 early: $(PLACED_DEF)

@@ -110,13 +110,21 @@ set_false_path -hold -from $datapath_reset -to [get_clocks ring_clk]
 # asynchronous inputs
 # rst_n asserts every reset synchronizer and the clock switch's clears
 # without a clock, and ref_sel is a strap that may change at any time and
-# enters the switch through its synchronizers and clears. The scan inputs
-# have no budget outside shift and reach only the scan muxes, which scan_en
-# holds off, so they take the same bound.
-set asynchronous_inputs [get_ports {rst_n ref_sel scan_in[*]}]
+# enters the switch through its synchronizers and clears.
+set asynchronous_inputs [get_ports {rst_n ref_sel}]
 set_input_delay -clock $reference 0.0 $asynchronous_inputs
 set_max_delay $core_period -ignore_clock_latency -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs
+
+# scan inputs
+# scan_in has no budget outside shift and reaches only the scan data pins
+# of the chain heads, which scan_en holds off. Its bound is the scan clock's
+# period rather than the core's, because shift hold against the tester's
+# zero-delay inputs needs several nanoseconds of delay on these paths.
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay -clock $reference 0.0 $scan_inputs
+set_max_delay 40.0 -ignore_clock_latency -from $scan_inputs
+set_false_path -hold -from $scan_inputs
 
 # scan lockup latches
 # Where a chain passes from one clock domain to the next, the layout puts a

@@ -19,7 +19,7 @@ FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(SDC_FILE) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts route final check picture clean
+.PHONY: floorplan place cts route eco final check picture clean
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 place: $(FLOW_RESULTS)/3_place.def
@@ -93,8 +93,30 @@ timing-%: $(FLOW_RESULTS)/%.odb
 	cat $(FLOW_WORK)/timing_$*_*.txt
 
 # routed slack and router violations against signoff/pending
-check-route: timing-5_route
+# after the hold repair, whose own detailed route gives the final count
+check-route: $(FLOW_RESULTS)/5_4_eco.odb
+	$(MAKE) -f $(PROJECT_ROOT)/flow/flow.mk FLOW_WORK=$(FLOW_WORK) timing-5_route
 	python3 $(PROJECT_ROOT)/flow/check_flow.py \
 	  --summaries $(foreach mode,$(TIMING_MODES),$(FLOW_WORK)/timing_5_route_$(mode).txt) \
-	  --route-log $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/5_2_route.log \
+	  --route-log $(FLOW_WORK)/eco.log \
 	  --pending $(PROJECT_ROOT)/signoff/pending
+
+# hold repair on the routed design in every mode at both corners
+ECO_SETUP_MARGIN ?= 0.05
+eco: $(FLOW_RESULTS)/5_4_eco.odb
+
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(FLOW_MAKE) route
+
+# The result replaces 5_route.odb, which the finishing stage reads, and
+# 5_3_fillcell.odb keeps the routed design from before the repair.
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(PROJECT_ROOT)/flow/eco.tcl
+	ODB_FILE=$< ECO_FILE=$@ ECO_MODES="$(TIMING_MODES)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  PROJECT_ROOT=$(PROJECT_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	  SPEF_FILE=$(FLOW_WORK)/eco.spef DRC_FILE=$(FLOW_WORK)/eco_drc.rpt \
+	  $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/flow/eco.tcl \
+	  > $(FLOW_WORK)/eco.log 2>&1
+	cp $@ $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_4_eco.odb

@@ -8,7 +8,11 @@ set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
 read_sdc $::env(MODE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[string match {[56]_*} $::env(STAGE)]} {
+  # the timer sees the extraction only once it is read back
+  set spef_file [file rootname $::env(SUMMARY_FILE)].spef
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef_file
+  read_spef $spef_file
 } else {
   estimate_parasitics -placement
 }
