@@ -98,8 +98,20 @@ module register_file #(
     assign horizon_write = {4{start & horizon_hit & cfg_write}} & (4'd1 << a[10:9]);
     assign horizon_address = a[8:0];
 
-    assign read_class = drive_hit ? 3'd2 : 3'd0;
-    assign read_index = a[4:0];
+    // spine read select
+    // The address is held from the cycle after the request, and an access
+    // starts one cycle later at the earliest, so the decoded select can be
+    // registered to keep the decode out of the operand multiplexer's path.
+    reg [2:0] read_class_held;
+    reg [4:0] read_index_held;
+
+    always @(posedge clk) begin
+        read_class_held <= drive_hit ? 3'd2 : 3'd0;
+        read_index_held <= a[4:0];
+    end
+
+    assign read_class = read_class_held;
+    assign read_index = read_index_held;
 
     wire register_write = do_write & register_hit;
     assign table_write = register_write & (a[7:0] == 8'h04);

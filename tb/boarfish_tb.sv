@@ -5,7 +5,6 @@ module boarfish_tb;
     localparam real REF_A_PERIOD = 7.692;
     localparam real REF_B_PERIOD = 8.518;
     localparam real RING_PERIOD = 100.0;
-    localparam real LOAD_RING_PERIOD = 20.0;
     localparam real MIN_TX_PHASE = 6.8;
     localparam int MAX_FRAMES = 1024;
     localparam int MAX_WORDS = 128;
@@ -113,6 +112,7 @@ module boarfish_tb;
     real rx_low = REF_A_PERIOD;
     real rx_stretch = 0.0;
     real ring_half = RING_PERIOD / 2.0;
+    real load_ring_period = 20.0;
     real core_period = REF_A_PERIOD;
 
     initial begin
@@ -965,11 +965,11 @@ module boarfish_tb;
         end
     endtask
 
-    // the tables load on a 20 ns ring clock to save simulated time, which is
-    // done only while no measurement frame flows
+    // the tables load on a faster ring clock (20 ns unless +ring_load_ns sets
+    // it) to save simulated time, which is done only while no measurement frame flows
     task automatic load_configuration(input bit both_sets, input bit fast);
         if (fast)
-            ring_period(LOAD_RING_PERIOD);
+            ring_period(load_ring_period);
         load_gain_set(0);
         if (both_sets)
             load_gain_set(1);
@@ -1197,7 +1197,7 @@ module boarfish_tb;
             report_figures(first, drive_count - first);
         else
             $display("mode B: latency %0d core cycles", latency_max);
-        ring_period(LOAD_RING_PERIOD);
+        ring_period(load_ring_period);
         check_final(workload_final, select_b ? "mode_b" : "workload");
         ring_period(RING_PERIOD);
     endtask
@@ -1280,7 +1280,7 @@ module boarfish_tb;
     task automatic run_limits();
         start_run(1'b0);
         load_configuration(1'b0, 1'b1);
-        ring_period(LOAD_RING_PERIOD);
+        ring_period(load_ring_period);
         ring_words[0] = limits_words[0];
         config_write(16'(limits_places[0]), 1, 1'b1);
         ring_words[0] = limits_words[1];
@@ -1305,7 +1305,7 @@ module boarfish_tb;
             for (int d = 0; d < 18; d++)
                 if (18'(history_u[n][d]) != limits_drive[18 * n + d])
                     fail($sformatf("limits frame %0d word %0d: %05x, model %05x", n, d, 18'(history_u[n][d]), limits_drive[18 * n + d]));
-        ring_period(LOAD_RING_PERIOD);
+        ring_period(load_ring_period);
         check_final(limits_final, "limits");
         run_row_bounds();
         run_limit_bits();
@@ -1362,7 +1362,7 @@ module boarfish_tb;
             send_words(MUST, 18, 3, 0);
             rx_idle(rest_gap);
             settle(2 * interval);
-            ring_period(LOAD_RING_PERIOD);
+            ring_period(load_ring_period);
             for (int m = 0; m < 32; m++)
                 if (sb_x[m] != expected[n])
                     fail($sformatf("bound case %0d: scoreboard x[%0d] %0d, expected %0d", n, m, sb_x[m], expected[n]));
@@ -1385,7 +1385,7 @@ module boarfish_tb;
             send_frame(MUST, 40 + n);
             rx_idle(rest_gap);
             settle(2 * interval);
-            ring_period(LOAD_RING_PERIOD);
+            ring_period(load_ring_period);
             for (int d = 0; d < 18; d++)
                 if (sb_u[d] != extreme[n])
                     fail($sformatf("limit case %0d: scoreboard u[%0d] %0d", n, d, sb_u[d]));
@@ -1622,7 +1622,7 @@ module boarfish_tb;
                 fail($sformatf("horizon bank 3 word %0d reads %016x", i, read_words[i]));
 
         // words 16 to 256 of each horizon bank, each against word 0
-        ring_period(LOAD_RING_PERIOD);
+        ring_period(load_ring_period);
         for (int h = 0; h < 4; h++) begin
             for (int k = 4; k < 9; k++)
                 write_one(16'h1000 | 16'(512 * h) | 16'(1 << k), {10'd0, 18'(k), 18'(h), 18'(3 * k + h + 1)}, 1'b1);
@@ -1963,18 +1963,36 @@ module boarfish_tb;
         read_counters();
     endtask
 
-    // watchdog
-    initial begin
-        #8_000_000.0;
-        fail("watchdog: run did not finish in 8 ms");
+    // the limit grows with a slower loading ring clock, which stretches every
+    // table load and readback
+    task automatic watchdog();
+        real limit = 8_000_000.0;
+        if (load_ring_period > 20.0)
+            limit = limit * load_ring_period / 20.0;
+        #(limit);
+        fail($sformatf("watchdog: run did not finish in %0.0f ms", limit / 1_000_000.0));
         $display("BENCH FAIL");
         $finish;
-    end
+    endtask
 
     initial begin
         real period;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
+
+        // loading ring clock
+        if ($value$plusargs("ring_load_ns=%f", load_ring_period)) begin
+            $display("ring_load_ns %0.3f given", load_ring_period);
+            if (load_ring_period <= 0.0) begin
+                fail($sformatf("ring_load_ns %0.3f is not a period", load_ring_period));
+                $display("BENCH FAIL");
+                $finish;
+            end
+        end
+        fork
+            watchdog();
+        join_none
+
         if ($value$plusargs("period_ns=%f", period))
             $display("period_ns %0.3f given, periods stay as the specification sets them", period);
         for (int b = 0; b < 8; b++)
