@@ -37,8 +37,9 @@ has not run yet.
      - A conditioning stage after each reference pad delays the rising edge.
        The board's edges are limited to 0.8 ns (20% to 80%) and the stage is
        sized for that at all three corners.
-     - switch; gate-level switch simulation at the slow, typical and fast
-       corners (planned); timing sign-off pulse width (planned)
+     - switch; timing sign-off slack including pulse width (whole sign-off
+       run, see the runs records); gate-level switch simulation at the slow,
+       typical and fast corners (planned)
    * - 3
      - With the core on ``ref_b`` and the receive clock still at 65 MHz, a
        frame arrives every 115.6 core cycles against 124 busy cycles, so the
@@ -79,7 +80,7 @@ has not run yet.
        branch within 100 ps. The setup margin is derived (about 0.8 ns in
        mode A).
      - timing sign-off and electrical check in func_a and func_b, slow and
-       fast corners (planned)
+       fast corners (whole sign-off run)
    * - 7
      - The timer pairs data launched with a rising ``tx_clk`` edge against
        that same edge and reports about -1.5 to -2 ns of hold slack.
@@ -87,8 +88,8 @@ has not run yet.
      - A one-cycle multicycle hold from the core clock to the transmit
        ports, with a written reason and a testbench assertion that the
        transmit registers load only in the tx phase.
-     - transmit-phase assertion in every bench run; timing sign-off
-       (planned)
+     - transmit-phase assertion in every bench run; timing sign-off (whole
+       sign-off run)
    * - 8
      - Twenty outputs switching into 10 pF and a core supply pair on the
        east edge leave room for one I/O supply pair, for up to 0.5 A.
@@ -102,7 +103,7 @@ has not run yet.
        switch's synchronizers were unconstrained endpoints.
      - medium
      - Both references are defined in shift mode, clocking the switch only.
-     - timing sign-off in shift (planned)
+     - timing sign-off in shift (whole sign-off run; constrained and slack)
    * - 10
      - With the core at 130 MHz and the receive clock at 58.7 MHz, the last
        measurement word is readable about 44 cycles after the first, close

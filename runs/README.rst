@@ -6,7 +6,8 @@ commit named. Slack is the slow corner (1.08 V, 125 C) with 5% OCV and 3%
 setup uncertainty, in func_a unless the row says otherwise, from the flow's
 own timing target (``make -f flow/flow.mk timing-STAGE``): placement and tree
 stages use placement estimates with ideal clocks before the tree, routed stages
-use the platform's extraction rules. None of these figures is a sign-off
+use the platform's extraction rules, read back as SPEF (before commit 7f58f96
+the routed figures were read without it; run 8 is given as measured again). None of these figures is a sign-off
 result. Area is placed standard cells without pads, SRAMs or fill.
 
 === ======= =================== ======== ======== ========= ======== === ====== ========== =============================================================
@@ -19,8 +20,10 @@ run commit  stage reached       WNS (ns) TNS (ns) hold (ns) overflow DRC cells  
 5   (tree)  placement           -3.88    -225     n/a       n/a      n/a n/a    n/a        fenced lane regions squeeze the spine
 6   (tree)  placement           -0.40    -70      n/a       n/a      n/a n/a    n/a        timing-driven placement with named lanes
 7   (tree)  clock tree          -1.68    -2.0     +0.10     n/a      n/a n/a    n/a        lockup-latch crossings need a bound
-8   841389f detailed route      +0.673   0        -0.743    16,643   0   66,481 1,090,933  first route, hold open
+8   841389f detailed route      +0.433   0        +0.248    16,643   0   66,481 1,090,933  first route; shift hold -3.934
 9   (tree)  clock tree          +0.454   0        +0.126    n/a      n/a n/a    n/a        regions with timing-driven placement: worse
+10  7f58f96 hold repair, GDS    +0.213   0        +0.320    n/a      0   n/a    n/a        routed hold repair in all modes; first whole sign-off
+11  8019543 hold repair, GDS    +0.710   0        +0.370    n/a      0   n/a    n/a        spine read select registered
 === ======= =================== ======== ======== ========= ======== === ====== ========== =============================================================
 
 Rows marked (tree) ran on the working tree between the commits around them;
