@@ -23,7 +23,7 @@ run commit  stage reached       WNS (ns) TNS (ns) hold (ns) overflow DRC cells  
 8   841389f detailed route      +0.433   0        +0.248    16,643   0   66,481 1,090,933  first route; shift hold -3.934
 9   (tree)  clock tree          +0.454   0        +0.126    n/a      n/a n/a    n/a        regions with timing-driven placement: worse
 10  7f58f96 hold repair, GDS    +0.213   0        +0.320    n/a      0   n/a    n/a        routed hold repair in all modes; first whole sign-off
-11  8019543 hold repair, GDS    +0.710   0        +0.370    n/a      0   n/a    n/a        spine read select registered
+11  8019543 whole sign-off      +0.233   0        +0.100    n/a      0   72,059 1,156,240  spine read select registered; OPEN
 === ======= =================== ======== ======== ========= ======== === ====== ========== =============================================================
 
 Rows marked (tree) ran on the working tree between the commits around them;
@@ -31,4 +31,7 @@ the regions of runs 5 and 9 were never committed. The global-route overflow
 is the router's total over-capacity count; detailed routing cleared it.
 
 Records of the runs that decided something: ``synthesis-lanes.rst``, ``place-first.rst``, ``place-spread.rst``,
-``tree-first.rst`` and ``route-first.rst``.
+``tree-first.rst``, ``route-first.rst``, ``route-hold.rst``,
+``signoff-first.rst`` and ``signoff-second.rst``. Run 11's slack and area are
+the sign-off command's (worst over modes and corners, hold at the fast
+corner); the other rows are the flow's.
