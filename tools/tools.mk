@@ -6,6 +6,10 @@ LAYOUT_TOOL ?= /usr/local/bin/laypnr
 SIMULATOR ?= poppy
 EQUIV_TOOL ?= eqcheck
 
+# The router's tree builder skews clocks for setup unless told not to. It
+# clocked the SRAMs up to 0.8 ns early, past the specification's core skew.
+LAYOUT_CTS_OPTIONS ?= -no_timing
+
 KIT_MODELS ?= tb/kit_models.f
 BENCH_TOP ?= boarfish_tb
 BENCH_SEED ?= 1
