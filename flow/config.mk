@@ -57,8 +57,10 @@ export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+# Liberty's fanout limit of 8 binds the leaves. The builder picks its own
+# buffer distance: a set one of 100 um made the trunk twice as deep.
+export CTS_ARGS = -sink_clustering_size 8 $(LAYOUT_CTS_OPTIONS)
 # The port budgets count from the clock's arrival at the pins, so timing is
 # repaired only after the constraints are read again on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1

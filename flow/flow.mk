@@ -4,7 +4,7 @@ include $(TOOLS_MK)
 include $(PROJECT_ROOT)/flow/config.mk
 PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 
-FLOW_WORK = $(PROJECT_ROOT)/build/flow
+FLOW_WORK ?= $(PROJECT_ROOT)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 FLOW_THREADS ?= 8
 
@@ -15,11 +15,12 @@ FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(LAYOUT_TOOL) \
   NUM_CORES=$(FLOW_THREADS) \
+  LAYOUT_CTS_OPTIONS="$(LAYOUT_CTS_OPTIONS)" \
   SYNTH_NETLIST_FILES=$(SYNTH_NETLIST_FILES) \
   SDC_FILE=$(SDC_FILE) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts route eco final check picture clean
+.PHONY: floorplan place cts route eco final check picture clean FORCE
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 place: $(FLOW_RESULTS)/3_place.def
@@ -44,18 +45,40 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
 	done; \
 	[ $$changed = 0 ] || rm -f $(FLOW_RESULTS)/1_synth.odb
 
+# scripts and settings of each stage
+# A stage runs again when their content changes. Its stamp holds their
+# hashes and is rewritten only when these differ; the stage's old results
+# are then removed, so the flow cannot take them as current by their dates.
+floorplan_inputs = config.mk floorplan.tcl sram_floorplan.tcl scan.tcl scan_replace.tcl \
+  macro_placement.tcl cut_rows.tcl pdn.tcl tracks.tcl
+place_inputs = scan_stitch.tcl route_layers.tcl
+cts_inputs = pre_cts.tcl post_cts.tcl
+cts_settings = $(LAYOUT_CTS_OPTIONS)
+route_inputs = route_layers.tcl
+eco_inputs = eco.tcl
+
+$(FLOW_WORK)/stamps/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ cd $(PROJECT_ROOT)/flow && sha256sum $($*_inputs) && echo "settings: $($*_settings)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # one database and one DEF for each stage
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc \
+    $(FLOW_WORK)/stamps/floorplan.sha256
+	rm -f $(FLOW_RESULTS)/2_*
 	$(FLOW_MAKE) floorplan
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_WORK)/stamps/place.sha256
+	rm -f $(FLOW_RESULTS)/3_*
 	$(FLOW_MAKE) place
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/stamps/cts.sha256
+	rm -f $(FLOW_RESULTS)/4_*
 	$(FLOW_MAKE) cts
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
-	$(FLOW_MAKE) route
+# the routed design that the finishing stage reads is the repaired one
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_eco.odb
+	cp $< $@
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_MAKE) finish
@@ -105,18 +128,17 @@ check-route: $(FLOW_RESULTS)/5_4_eco.odb
 ECO_SETUP_MARGIN ?= 0.05
 eco: $(FLOW_RESULTS)/5_4_eco.odb
 
-$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_WORK)/stamps/route.sha256
+	rm -f $(FLOW_RESULTS)/5_*
 	$(FLOW_MAKE) route
 
-# The result replaces 5_route.odb, which the finishing stage reads, and
 # 5_3_fillcell.odb keeps the routed design from before the repair.
-$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(PROJECT_ROOT)/flow/eco.tcl
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_WORK)/stamps/eco.sha256
 	ODB_FILE=$< ECO_FILE=$@ ECO_MODES="$(TIMING_MODES)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  PROJECT_ROOT=$(PROJECT_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
 	  SPEF_FILE=$(FLOW_WORK)/eco.spef DRC_FILE=$(FLOW_WORK)/eco_drc.rpt \
 	  $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/flow/eco.tcl \
 	  > $(FLOW_WORK)/eco.log 2>&1
-	cp $@ $(FLOW_RESULTS)/5_route.odb
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_4_eco.odb
+FORCE:
