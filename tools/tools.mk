@@ -8,7 +8,11 @@ EQUIV_TOOL ?= eqcheck
 
 # The router's tree builder skews clocks for setup unless told not to. It
 # clocked the SRAMs up to 0.8 ns early, past the specification's core skew.
-LAYOUT_CTS_OPTIONS ?= -no_timing
+# It also copied the receive and ring clock multiplexers, whose outputs the
+# shift constraints name. Leaves aim at 150 ps of slew at the slow corner
+# (about 100 ps at the typical one, under the limit of 150 ps there), which
+# took about 0.2 ns off the insertion delay against the default aim of 84 ps.
+LAYOUT_CTS_OPTIONS ?= -no_timing -no_gate_clones -max_slew 0.15
 
 KIT_MODELS ?= tb/kit_models.f
 BENCH_TOP ?= boarfish_tb
@@ -112,6 +116,69 @@ ODB_FILE=$(ROUTED_ODB) NETLIST_FILE=$(SCAN_DIR)/routed.v $(LAYOUT_TOOL) -exit fl
 python3 tests/scan_chains.py --netlist $(SCAN_NETLIST) --output $(SCAN_DIR)/scan_chain_lengths.sv
 $(SIMULATOR) sim -f $(KIT_MODELS) -nospecify $(SCAN_NETLIST) $(SCAN_DIR)/scan_chain_lengths.sv \
   tests/scan_flush_tb.sv --top scan_flush_tb --seed $(BENCH_SEED)
+endef
+
+# reference switch on the routed netlist, with delays at three corners
+# The RTL runs the same testbench first, without delays. A corner whose
+# delays cannot be written stops the command. Every simulation runs to its
+# end, and the checker then judges all of them and fails on any miss.
+FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
+SWITCH_DIR ?= build/switchsim
+SWITCH_THREADS ?= 4
+SWITCH_ARGS ?=
+SWITCH_CORNERS ?= slow typ fast
+SWITCH_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+switch_libs = $(SWITCH_PLATFORM)/lib/sg13g2_stdcell_$(1).lib $(SWITCH_PLATFORM)/lib/sg13g2_io_$(2).lib \
+  $(foreach macro,1P_256x64 1P_512x64 2P_256x32,$(KIT_LIB_DIR)/sg13g2_sram/lib/RM_IHPSG13_$(macro)_c2_bm_bist_$(3).lib)
+SWITCH_LIBS_slow = $(call switch_libs,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C)
+SWITCH_LIBS_typ = $(call switch_libs,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ_1p20V_25C)
+SWITCH_LIBS_fast = $(call switch_libs,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C)
+SWITCH_DELAYS_slow = max
+SWITCH_DELAYS_typ = max
+SWITCH_DELAYS_fast = min
+SWITCH_SIM = $(SIMULATOR) sim tests/switch_sim_tb.sv --top switch_sim_tb --seed $(BENCH_SEED) \
+  --threads $(SWITCH_THREADS) $(SWITCH_ARGS)
+
+# one simulation, its exit status and wall time kept in its log for the checker
+define switch_run
+start=$$(date +%s); { $(2); echo "simulator exit $$?"; } > $(SWITCH_DIR)/$(1).log 2>&1; \
+  echo "wall seconds $$(( $$(date +%s) - start ))" >> $(SWITCH_DIR)/$(1).log
+
+endef
+
+define switch_corner
+THREADS=$(SWITCH_THREADS) LIB_FILES="$(SWITCH_LIBS_$(1))" ODB_FILE=$(FINAL_ODB) SDC_FILE=constraints/func_a.sdc \
+  RC_RULES_FILE=$(SWITCH_PLATFORM)/rcx_patterns.rules SPEF_FILE=$(SWITCH_DIR)/$(1).spef SDF_FILE=$(SWITCH_DIR)/$(1).sdf \
+  $(LAYOUT_TOOL) -exit flow/write_sdf.tcl > $(SWITCH_DIR)/$(1)_sdf.log 2>&1 || { tail -20 $(SWITCH_DIR)/$(1)_sdf.log; exit 1; }
+$(call switch_run,$(1),$(SWITCH_SIM) -f tests/kit_models_timed.f -DNETLIST $(SWITCH_DIR)/routed.v \
+  -sdf $(SWITCH_DELAYS_$(1)):switch_sim_tb.dut=$(SWITCH_DIR)/$(1).sdf -sdf_port_wires -tchk_report $(SWITCH_DIR)/$(1)_tchk.txt)
+endef
+
+define switch_sim_command
+test -f $(FINAL_ODB)
+mkdir -p $(SWITCH_DIR)
+rm -f $(SWITCH_DIR)/rtl.log $(foreach corner,$(SWITCH_CORNERS),$(addprefix $(SWITCH_DIR)/$(corner),.sdf .log _tchk.txt))
+ODB_FILE=$(FINAL_ODB) NETLIST_FILE=$(SWITCH_DIR)/routed.v $(LAYOUT_TOOL) -exit flow/write_netlist.tcl \
+  > $(SWITCH_DIR)/netlist.log 2>&1
+$(call switch_run,rtl,$(SWITCH_SIM) -f $(KIT_MODELS) $(RTL_FILES))
+$(foreach corner,$(SWITCH_CORNERS),$(call switch_corner,$(corner)))
+python3 tests/switch_sim_check.py --dir $(SWITCH_DIR) --netlist $(SWITCH_DIR)/routed.v --plain rtl \
+  $(foreach corner,$(SWITCH_CORNERS),--timed $(corner):$(SWITCH_DELAYS_$(corner)))
+endef
+
+# four-state reset from unknown state, RTL and routed netlist without delays
+RESET_X_DIR ?= build/switchsim/reset
+RESET_X_ARGS ?=
+RESET_X_SIM = $(SIMULATOR) sim -f $(KIT_MODELS) tests/reset_x_tb.sv --top reset_x_tb --seed $(BENCH_SEED) \
+  --threads $(SWITCH_THREADS) $(RESET_X_ARGS)
+
+define reset_x_command
+test -f $(FINAL_ODB)
+mkdir -p $(RESET_X_DIR)
+ODB_FILE=$(FINAL_ODB) NETLIST_FILE=$(RESET_X_DIR)/routed.v $(LAYOUT_TOOL) -exit flow/write_netlist.tcl \
+  > $(RESET_X_DIR)/netlist.log 2>&1
+$(RESET_X_SIM) $(RTL_FILES)
+$(RESET_X_SIM) -nospecify $(RESET_X_DIR)/routed.v
 endef
 
 endif
