@@ -65,17 +65,17 @@ The board must drive ``ref_a`` and ``ref_b`` with edges of at most 0.8 ns from
 
 Each reference passes one conditioning stage, ``out = in AND delayed(in)``, so
 the rising edge is delayed by the chain and the falling edge is not. The chain
-is one ``sg13g2_dlygate4sd3_1``, with a rising lag of about 0.65 ns at the slow
-corner (an estimate from the kit's Liberty tables, with 30 fF on the pad output
-and no wire). The narrowest phase is the low phase of ``ref_a`` at the fast
-corner with a 0.8 ns edge, at about 3.4 ns; a 1 ns edge would leave about
-3.28 ns there, which is why the edge rate is bounded. A second delay cell
-(``sg13g2_dlygate4sd1_1``) would cover 1 ns edges but leave the high phase at
-the slow corner with a fast edge at 3.49 ns, and cost about 0.3 ns of the
-insertion budget. The cells behind the stage (switch, multiplexer, tree) move
-the phases by a few tens of picoseconds more. The closing simulation measures
-the phases at the root on the routed netlist at the slow, typical and fast
-corners.
+is an ``sg13g2_dlygate4sd3_1`` followed by an ``sg13g2_dlygate4sd1_1``, with a
+rising lag of about 0.8 ns at the slow corner on the routed layout. With the
+first cell alone, the gate-level switch simulation measured a shortest low
+phase at the core root of 3.32 ns at the typical corner and 3.36 ns at the
+fast one (board edge 0.8 ns), because the cells behind the pad shorten the
+low phase too. The second cell raises these to about 3.44 ns. The delay
+cells scale with the corner more than the pad's lag does, so the chain is
+longer than the slow corner alone needs, and it costs the insertion delay
+its lag (see Clock). The conditioning, switch and multiplexer cells are kept
+as instantiated through the layout, and are placed together at the die
+centre.
 
 Clock switch
 ~~~~~~~~~~~~
