@@ -5,7 +5,7 @@ PLACED_DEF ?= build/flow/results/ihp-sg13g2/boarfish/base/3_place.def
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: lint test synth equiv equiv-route scan-flush early signoff clean clean-synth FORCE
+.PHONY: lint test synth equiv equiv-route scan-flush reset-x switch-sim layout own-checks floorplan-report clock-report early signoff clean clean-synth FORCE
 
 # A stage is rebuilt when the content of its inputs changes. Each stamp holds
 # the hashes of those inputs and is rewritten only when they differ, so its
@@ -48,8 +48,34 @@ scan-flush:
 early: $(PLACED_DEF)
 	signoff run signoff/boarfish.toml --early $(PLACED_DEF)
 
-signoff:
-	signoff run signoff/boarfish.toml
+# four-state simulation from an unknown start, control outputs known after reset
+reset-x: build/synth/boarfish.v
+	$(reset_x_command)
+
+# reference switching on the routed netlist with delays at each corner
+switch-sim:
+	$(switch_sim_command)
+
+# the chip from the sources: netlist, routed layout, GDS with seal ring and fill
+layout: build/synth/boarfish.v
+	$(MAKE) -f flow/flow.mk FLOW_THREADS=8 final gds
+
+# the project's own checks of what the sign-off command does not measure
+own-checks: floorplan-report clock-report scan-flush reset-x switch-sim
+
+floorplan-report:
+	$(MAKE) -f flow/flow.mk check
+
+clock-report:
+	$(MAKE) -f flow/flow.mk clock-report
+
+# every check of the sign-off command on the rebuilt chip, then the own
+# checks, each run even if one before it fails
+signoff: layout
+	status=0; \
+	signoff run signoff/boarfish.toml || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 clean: clean-synth
 

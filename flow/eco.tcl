@@ -37,9 +37,16 @@ foreach inst [[ord::get_db_block] getInsts] {
     [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# hold repair
+# slew and load on the extracted wires, then hold
+# The extraction counts the pad cells' pin shapes as wire, so the port nets
+# read over a picofarad. They are left to the pads, which drive the board.
+# The margins cover the sign-off's maximum RC, 12% over this extraction.
 remove_fillers
 global_route -start_incremental
+foreach port [concat [all_inputs] [all_outputs]] {
+  set_dont_touch [get_nets [get_full_name $port]]
+}
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 
 # Only new and resized cells are legalized, so that the routed cells keep

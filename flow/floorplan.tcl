@@ -178,3 +178,49 @@ connect_by_abutment
 place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset [list 5.0 [expr {-double($::env(IO_BONDPAD_SIZE))}]] {*}$placed_pads
 remove_io_rows
 global_connect
+
+# clock entry cells as instantiated
+# Timing-driven placement removes buffers, and took the conditioning stage's
+# delay cells with them, which shortened the core clock's low phase. The
+# conditioning stages, the switch and the clock multiplexers are kept as the
+# RTL draws them.
+set clock_entry [get_cells -hierarchical {*u_condition_a.* *u_condition_b.* *u_clock_switch.* *_clock_mux.u_mux}]
+if {[llength $clock_entry] < 16} {
+  error "floorplan: found only [llength $clock_entry] clock entry cells"
+}
+set_dont_touch $clock_entry
+puts "floorplan: [llength $clock_entry] clock entry cells kept"
+
+# transmit group
+# The data and frame registers sat beside their own pads, along 1.5 mm of
+# the east edge, so they took clock from branches up to 150 ps apart. With
+# the divider they are placed in one region at the middle of the east edge,
+# where the tree gives them one branch, as the transmit timing assumes.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set tx_clock_pad [pad_of_port tx_clk]
+set pad_box [$tx_clock_pad getBBox]
+set group_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+set group_width [expr {80 * $dbu}]
+set group_half_height [expr {60 * $dbu}]
+set transmit_region [odb::dbRegion_create $block transmit_group]
+odb::dbBox_create $transmit_region [expr {[$core xMax] - $group_width}] [expr {$group_y - $group_half_height}] \
+  [$core xMax] [expr {$group_y + $group_half_height}]
+$transmit_region setRegionType INCLUSIVE
+set transmit_group [odb::dbGroup_create $transmit_region transmit_group]
+set transmit_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach pattern {*u_transmit.tx_data* *u_transmit.tx_frame* *u_transmit.tx_divider* *u_transmit.u_tx_clock_buffer} {
+    if {[string match $pattern $name]} {
+      $transmit_group addInst $inst
+      incr transmit_cells
+      break
+    }
+  }
+}
+if {$transmit_cells != 21} {
+  error "floorplan: transmit group holds $transmit_cells cells, not 21"
+}
+puts "floorplan: transmit group of $transmit_cells cells at y [expr {$group_y / double($dbu)}] um"

@@ -20,7 +20,7 @@ FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(SDC_FILE) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts route eco final check picture clean FORCE
+.PHONY: floorplan place cts route eco final views clock-report check picture clean FORCE
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 place: $(FLOW_RESULTS)/3_place.def
@@ -140,5 +140,33 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_WORK)/stamp
 	  SPEF_FILE=$(FLOW_WORK)/eco.spef DRC_FILE=$(FLOW_WORK)/eco_drc.rpt \
 	  $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/flow/eco.tcl \
 	  > $(FLOW_WORK)/eco.log 2>&1
+
+# typical corner, for measurements and views only
+TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_HOME)/lib/$(macro)_typ_1p20V_25C.lib)
+
+# the specification's clock targets in every mode at every corner
+CLOCK_ODB ?= $(FLOW_RESULTS)/6_final.odb
+clock-report:
+	SLOW_LIB_FILES="$(SLOW_LIB_FILES)" TYP_LIB_FILES="$(TYP_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	  python3 $(PROJECT_ROOT)/flow/check_clocks.py --run --tool $(LAYOUT_TOOL) --odb $(CLOCK_ODB) \
+	  --platform $(PLATFORM_DIR) --constraints $(PROJECT_ROOT)/constraints \
+	  --work $(FLOW_WORK)/clocks --jobs 3 --threads 4
+
+# hand-off views: netlist, abstract, constraints, and parasitics and a
+# timing model at each corner, one session a corner so that no corner's
+# delays reach another's model
+VIEWS_DIR = $(FLOW_WORK)/views
+views: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(VIEWS_DIR)
+	for corner in slow typ fast; do \
+	  case $$corner in slow) libs="$(SLOW_LIB_FILES)";; typ) libs="$(TYP_LIB_FILES)";; fast) libs="$(FAST_LIB_FILES)";; esac; \
+	  LIB_FILES="$$libs" CORNER=$$corner ODB_FILE=$< VIEWS_DIR=$(VIEWS_DIR) \
+	  MODE_SDC=$(PROJECT_ROOT)/constraints/func_a.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/flow/write_views.tcl \
+	    > $(VIEWS_DIR)/$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/boarfish.gds
 
 FORCE:

@@ -133,6 +133,7 @@ proc output_net {block inst} {
   return [$iterm getNet]
 }
 
+set test_mode_net [pad_core_net test_mode]
 set lockups 0
 set k 0
 foreach segments $chains {
@@ -179,12 +180,23 @@ foreach segments $chains {
     set previous_inst $inst
   }
 
-  # scan_out pad takes the last register in place of its constant
+  # scan_out pad takes the last register, gated by test_mode, in place of
+  # its constant
+  # Outside test mode the last register holds functional data, and it may
+  # have no reset, so the gate keeps the port at 0 as the interface states.
+  set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] "scan_out_gate_$k"]
+  [$gate findITerm A] connect $previous_net
+  [$gate findITerm B] connect $test_mode_net
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$k"]
+  [$gate findITerm X] connect $gated_net
+  lassign [center $previous_inst] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
   set pad [pad_of_port "scan_out\[$k\]"]
   set c2p [$pad findITerm c2p]
   set constant [$c2p getNet]
   $c2p disconnect
-  $c2p connect $previous_net
+  $c2p connect $gated_net
   if {$constant ne "NULL" && [llength [$constant getITerms]] == 1} {
     set tie [[lindex [$constant getITerms] 0] getInst]
     if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {

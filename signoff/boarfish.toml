@@ -5,10 +5,13 @@ patience = 3
 [decks]
 extra_rules = false
 
+[vars]
+layout = "build/flow/results/ihp-sg13g2/boarfish/base"
+
 [files]
 synth = "build/synth/boarfish.v"
-def = "build/flow/results/ihp-sg13g2/boarfish/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/boarfish/base/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[corner]]
 name = "slow_1p08V_125C"

@@ -42,6 +42,9 @@ def next_element(net, cells, readers):
                 found.append((name, "lockup", inversions))
             elif pin == "c2p" and re.search(r"u_pad_scan_out_\d+$", name):
                 found.append((name, "end", inversions))
+            elif pin == "A" and re.fullmatch(r"scan_out_gate_\d+", name):
+                # test_mode gate in front of the scan_out pad
+                pending.append((pins["X"], inversions))
             elif pin == "A" and PASSING.fullmatch(master):
                 output = pins.get("X", pins.get("Y"))
                 pending.append((output, inversions + master.startswith("sg13g2_inv")))

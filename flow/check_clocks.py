@@ -1,0 +1,195 @@
+#!/usr/bin/env python3
+"""Hold the routed clock trees to the specification's insertion, skew and port-register limits."""
+import argparse
+import os
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+MODES = {
+    "func_a": {
+        "ports": "core_clk ref_a",
+        "through": ["u_pad_ref_a/*", "*u_condition_a.u_and/*", "*u_clock_switch.u_merge/*",
+                    "*u_core_clock_mux.u_mux/*"],
+    },
+    "func_b": {
+        "ports": "core_clk ref_b",
+        "through": ["u_pad_ref_b/*", "*u_condition_b.u_and/*", "*u_clock_switch.u_merge/*",
+                    "*u_core_clock_mux.u_mux/*"],
+    },
+    "shift": {
+        "ports": "core_clk scan_clk ring_clk scan_clk",
+        "through": ["u_pad_scan_clk/*", "*u_core_clock_mux.u_mux/*"],
+    },
+}
+CORNERS = {"slow": "SLOW_LIB_FILES", "typ": "TYP_LIB_FILES", "fast": "FAST_LIB_FILES"}
+
+# the specification's limits, sections Clock and Transmit margin
+LIMITS = [
+    ("insertion_late_max", 3.5, "insertion"),
+    ("skew_late", 0.6, "core skew"),
+    ("tx_spread", 0.1, "tx group spread"),
+    ("port_offset_worst", 0.3, "port registers"),
+]
+NUMBERS = [
+    "pad_arrival_late", "pad_arrival_early", "root_arrival_late", "root_arrival_early",
+    "sinks", "sinks_unresolved", "register_pins", "unclocked",
+    "insertion_late_max", "insertion_late_mean", "insertion_late_min",
+    "insertion_early_max", "insertion_early_mean", "insertion_early_min",
+    "skew_late", "skew_late_registers", "skew_sta_setup", "skew_sta_hold",
+    "tx_divider", "tx_registers", "tx_spread", "port_registers", "port_unresolved", "port_offset_worst",
+]
+COUNTS = ["sinks", "tx_registers", "port_registers"]
+
+
+def run_session(args, mode, corner):
+    work = Path(args.work)
+    stem = work / f"{mode}_{corner}"
+    report = stem.with_suffix(".tsv")
+    spef = stem.with_suffix(".spef")
+    env = dict(os.environ)
+    env.update({
+        "LIB_FILES": os.environ[CORNERS[corner]],
+        "ODB_FILE": str(Path(args.odb).resolve()),
+        "MODE_SDC": str(Path(args.constraints) / f"{mode}.sdc"),
+        "PLATFORM_DIR": args.platform,
+        "SPEF_FILE": str(spef),
+        "REPORT_FILE": str(report),
+        "SINK_FILE": str(work / f"{mode}_{corner}_sinks.tsv"),
+        "MODE": mode,
+        "CORNER": corner,
+        "CLOCK_PORTS": MODES[mode]["ports"],
+        "CLOCK_THROUGH": " ".join(MODES[mode]["through"]),
+    })
+    command = [args.tool, "-threads", str(args.threads), "-exit", args.script]
+    with open(stem.with_suffix(".log"), "w") as log:
+        try:
+            result = subprocess.run(command, env=env, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=args.timeout)
+            status = f"exit {result.returncode}" if result.returncode else ""
+        except subprocess.TimeoutExpired:
+            status = f"timed out after {args.timeout} s"
+    if not args.keep_spef:
+        spef.unlink(missing_ok=True)
+    return status
+
+
+def read_report(path, mode, corner):
+    values = {}
+    problems = []
+    if not path.exists():
+        return values, [f"{path.name}: missing"]
+    lines = path.read_text().splitlines()
+    for number, line in enumerate(lines, 1):
+        fields = line.split("\t")
+        if len(fields) != 3 or not fields[0]:
+            problems.append(f"{path.name}:{number}: unparsed line")
+            continue
+        values[fields[0]] = fields[1:]
+    if not lines or lines[-1].split("\t")[:2] != ["complete", "yes"]:
+        problems.append(f"{path.name}: no closing 'complete' line, the report is cut short")
+    for name, expected in (("mode", mode), ("corner", corner)):
+        if values.get(name, [""])[0] != expected:
+            problems.append(f"{path.name}: {name} is not {expected}")
+    for name in NUMBERS:
+        try:
+            values[name][0] = float(values[name][0])
+        except (KeyError, ValueError):
+            problems.append(f"{path.name}: {name} missing or not a number")
+    if problems:
+        return values, problems
+    for name in COUNTS:
+        if values[name][0] < 1:
+            problems.append(f"{path.name}: {name} is empty")
+    if values["tx_divider"][0] != 1:
+        problems.append(f"{path.name}: {values['tx_divider'][0]:.0f} divider registers drive tx_clk")
+    for name in ("sinks_unresolved", "unclocked", "port_unresolved"):
+        if values[name][0] != 0:
+            problems.append(f"{path.name}: {name} {values[name][0]:.0f} ({values[name][1]})")
+    if values.get("clock_path", [""])[0] != "ok":
+        problems.append(f"{path.name}: clock path not through {values.get('clock_path', ['', ''])[1]}")
+    return values, problems
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--work", required=True, help="folder of the reports, MODE_CORNER.tsv")
+    parser.add_argument("--run", action="store_true", help="run the timer first")
+    parser.add_argument("--tool")
+    parser.add_argument("--odb")
+    parser.add_argument("--platform")
+    parser.add_argument("--constraints")
+    parser.add_argument("--script", default=str(Path(__file__).with_name("clock_report.tcl")))
+    parser.add_argument("--modes", nargs="+", default=list(MODES))
+    parser.add_argument("--corners", nargs="+", default=list(CORNERS))
+    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--keep-spef", action="store_true")
+    args = parser.parse_args()
+
+    sessions = [(mode, corner) for mode in args.modes for corner in args.corners]
+    work = Path(args.work)
+    problems = []
+    if args.run:
+        missing = [name for name in ("tool", "odb", "platform", "constraints") if not getattr(args, name)]
+        missing += [CORNERS[corner] for corner in args.corners if not os.environ.get(CORNERS[corner])]
+        if not Path(args.odb or "").is_file():
+            missing.append(f"layout {args.odb}")
+        if missing:
+            print(f"cannot run: missing {', '.join(missing)}")
+            return 2
+        work.mkdir(parents=True, exist_ok=True)
+        for mode, corner in sessions:
+            (work / f"{mode}_{corner}.tsv").unlink(missing_ok=True)
+        with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            states = pool.map(lambda session: run_session(args, *session), sessions)
+            for (mode, corner), state in zip(sessions, states):
+                if state:
+                    problems.append(f"{mode}_{corner}: timer {state}, see {mode}_{corner}.log")
+
+    reports = {}
+    for mode, corner in sessions:
+        values, found = read_report(work / f"{mode}_{corner}.tsv", mode, corner)
+        problems += found
+        if not found:
+            reports[(mode, corner)] = values
+
+    header = ("mode", "corner", "sinks", "root", "ins max", "ins mean", "early max", "skew",
+              "skew reg", "sta skew", "tx spread", "port", "result")
+    print(" ".join(f"{name:>9}" for name in header))
+    misses = []
+    for (mode, corner), values in reports.items():
+        missed = []
+        for name, limit, label in LIMITS:
+            value = values[name][0]
+            if abs(value) > limit:
+                missed.append(label)
+                misses.append(f"{mode} {corner}: {label} {value:.3f} ns over {limit} ns ({values[name][1]})")
+        row = [mode, corner, f"{values['sinks'][0]:.0f}"]
+        row += [f"{values[name][0]:.3f}" for name in (
+            "root_arrival_late", "insertion_late_max", "insertion_late_mean", "insertion_early_max",
+            "skew_late", "skew_late_registers", "skew_sta_setup", "tx_spread", "port_offset_worst")]
+        row.append("MISS" if missed else "pass")
+        print(" ".join(f"{field:>9}" for field in row))
+
+    print()
+    print("Times in ns from the clock pad's input pin, late arrivals with 5% OCV unless marked early.")
+    print("Insertion is judged on the latest arrival at any core sink, the stricter reading, and the")
+    print("mean is shown beside it. root is the core clock root at the scan multiplexer output. skew reg")
+    print("leaves the memories out and sta skew is the timer's own setup skew, both for comparison only.")
+    for miss in misses:
+        print(f"MISS  {miss}")
+    for problem in problems:
+        print(f"ERROR {problem}")
+    for mode, corner in sessions:
+        if (mode, corner) not in reports:
+            print(f"ERROR {mode} {corner}: no figures, so not passed")
+    if problems or len(reports) != len(sessions):
+        return 2
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
