@@ -73,7 +73,7 @@ clock-report:
 # checks, each run even if one before it fails
 signoff: layout
 	status=0; \
-	signoff run signoff/boarfish.toml || status=1; \
+	signoff run signoff/boarfish.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

@@ -139,9 +139,5 @@ if {[llength $lockup_latches] > 0} {
 }
 
 # scan outputs
-# Outside shift the chain ends still drive scan_out, which nothing on the
-# board samples and for which the specification gives no budget. They keep a
-# bound of one core period from their registers' clock pins and no hold check.
-set scan_outputs [get_ports {scan_out[*]}]
-set_max_delay $core_period -ignore_clock_latency -to $scan_outputs
-set_false_path -hold -to $scan_outputs
+# The layout gates each scan output with test_mode, which these modes hold
+# at 0, so no path reaches scan_out and it needs no exception.

@@ -32,6 +32,9 @@ LIMITS = [
     ("tx_spread", 0.1, "tx group spread"),
     ("port_offset_worst", 0.3, "port registers"),
 ]
+# key of each limit in the pending list, as boarfish:clock-report:KEY
+PENDING_KEYS = {"insertion": "insertion", "core skew": "core_skew",
+                "tx group spread": "tx_spread", "port registers": "port_registers"}
 NUMBERS = [
     "pad_arrival_late", "pad_arrival_early", "root_arrival_late", "root_arrival_early",
     "sinks", "sinks_unresolved", "register_pins", "unclocked",
@@ -112,6 +115,22 @@ def read_report(path, mode, corner):
     return values, problems
 
 
+def read_pending(path):
+    """Rows of the pending list that name this report's limits."""
+    rows = {}
+    if not path:
+        return rows
+    for line in Path(path).read_text().splitlines():
+        fields = line.split(None, 1)
+        if fields and fields[0].startswith("boarfish:clock-report:"):
+            key = fields[0].split(":", 2)[2]
+            if key not in PENDING_KEYS.values():
+                print(f"ERROR unknown pending key {fields[0]}")
+                sys.exit(2)
+            rows[key] = fields[1] if len(fields) > 1 else ""
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True, help="folder of the reports, MODE_CORNER.tsv")
@@ -127,6 +146,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--keep-spef", action="store_true")
+    parser.add_argument("--pending", help="pending list; a listed miss is open, not failed")
     args = parser.parse_args()
 
     sessions = [(mode, corner) for mode in args.modes for corner in args.corners]
@@ -159,14 +179,21 @@ def main():
     header = ("mode", "corner", "sinks", "root", "ins max", "ins mean", "early max", "skew",
               "skew reg", "sta skew", "tx spread", "port", "result")
     print(" ".join(f"{name:>9}" for name in header))
+    pending = read_pending(args.pending)
     misses = []
+    open_items = []
     for (mode, corner), values in reports.items():
         missed = []
         for name, limit, label in LIMITS:
             value = values[name][0]
             if abs(value) > limit:
                 missed.append(label)
-                misses.append(f"{mode} {corner}: {label} {value:.3f} ns over {limit} ns ({values[name][1]})")
+                text = f"{mode} {corner}: {label} {value:.3f} ns over {limit} ns ({values[name][1]})"
+                key = PENDING_KEYS[label]
+                if key in pending:
+                    open_items.append((key, text))
+                else:
+                    misses.append(text)
         row = [mode, corner, f"{values['sinks'][0]:.0f}"]
         row += [f"{values[name][0]:.3f}" for name in (
             "root_arrival_late", "insertion_late_max", "insertion_late_mean", "insertion_early_max",
@@ -179,8 +206,12 @@ def main():
     print("Insertion is judged on the latest arrival at any core sink, the stricter reading, and the")
     print("mean is shown beside it. root is the core clock root at the scan multiplexer output. skew reg")
     print("leaves the memories out and sta skew is the timer's own setup skew, both for comparison only.")
+    for key, text in open_items:
+        print(f"OPEN  {text} (pending: {pending[key]})")
     for miss in misses:
         print(f"MISS  {miss}")
+    for key in sorted(set(pending) - {key for key, _ in open_items}):
+        problems.append(f"pending row boarfish:clock-report:{key} has no miss under it and must be removed")
     for problem in problems:
         print(f"ERROR {problem}")
     for mode, corner in sessions:

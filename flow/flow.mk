@@ -20,7 +20,7 @@ FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(SDC_FILE) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts route eco final views clock-report check picture clean FORCE
+.PHONY: floorplan place cts route eco final gds views clock-report check picture clean FORCE
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 place: $(FLOW_RESULTS)/3_place.def
@@ -43,7 +43,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
 	  [ $$file = $(SDC_FILE) ] && target=$@; \
 	  cmp -s $$file $$target || { cp $$file $$target && changed=1; }; \
 	done; \
-	[ $$changed = 0 ] || rm -f $(FLOW_RESULTS)/1_synth.odb
+	[ $$changed = 0 ] || { rm -f $(FLOW_RESULTS)/1_synth.odb; touch $@; }
 
 # scripts and settings of each stage
 # A stage runs again when their content changes. Its stamp holds their
@@ -56,6 +56,7 @@ cts_inputs = pre_cts.tcl post_cts.tcl
 cts_settings = $(LAYOUT_CTS_OPTIONS)
 route_inputs = route_layers.tcl
 eco_inputs = eco.tcl
+gds_inputs = finish_gds.py
 
 $(FLOW_WORK)/stamps/%.sha256: FORCE
 	@mkdir -p $(@D)
@@ -141,6 +142,15 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_WORK)/stamp
 	  $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/flow/eco.tcl \
 	  > $(FLOW_WORK)/eco.log 2>&1
 
+# GDS with the kit's seal ring and density fill
+FILLED_GDS = $(FLOW_RESULTS)/6_final_fill.gds
+gds: $(FILLED_GDS)
+
+$(FILLED_GDS): $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/stamps/gds.sha256
+	$(or $(PYTHON_EXE),python3) $(PROJECT_ROOT)/flow/finish_gds.py --threads $(FLOW_THREADS) \
+	  $(FLOW_RESULTS)/6_final.gds $@ > $(FLOW_WORK)/finish_gds.log 2>&1 \
+	  || { tail -20 $(FLOW_WORK)/finish_gds.log; rm -f $@; exit 1; }
+
 # typical corner, for measurements and views only
 TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
@@ -152,13 +162,13 @@ clock-report:
 	SLOW_LIB_FILES="$(SLOW_LIB_FILES)" TYP_LIB_FILES="$(TYP_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
 	  python3 $(PROJECT_ROOT)/flow/check_clocks.py --run --tool $(LAYOUT_TOOL) --odb $(CLOCK_ODB) \
 	  --platform $(PLATFORM_DIR) --constraints $(PROJECT_ROOT)/constraints \
-	  --work $(FLOW_WORK)/clocks --jobs 3 --threads 4
+	  --work $(FLOW_WORK)/clocks --jobs 3 --threads 4 --pending $(PROJECT_ROOT)/signoff/pending
 
 # hand-off views: netlist, abstract, constraints, and parasitics and a
 # timing model at each corner, one session a corner so that no corner's
 # delays reach another's model
 VIEWS_DIR = $(FLOW_WORK)/views
-views: $(FLOW_RESULTS)/6_final.odb
+views: $(FLOW_RESULTS)/6_final.odb $(FILLED_GDS)
 	mkdir -p $(VIEWS_DIR)
 	for corner in slow typ fast; do \
 	  case $$corner in slow) libs="$(SLOW_LIB_FILES)";; typ) libs="$(TYP_LIB_FILES)";; fast) libs="$(FAST_LIB_FILES)";; esac; \
@@ -167,6 +177,6 @@ views: $(FLOW_RESULTS)/6_final.odb
 	  $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/flow/write_views.tcl \
 	    > $(VIEWS_DIR)/$$corner.log 2>&1 || exit 1; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/boarfish.gds
+	cp $(FILLED_GDS) $(VIEWS_DIR)/boarfish.gds
 
 FORCE:

@@ -11,7 +11,7 @@ layout = "build/flow/results/ihp-sg13g2/boarfish/base"
 [files]
 synth = "build/synth/boarfish.v"
 def = "$layout/6_final.def"
-gds = "$layout/6_final.gds"
+gds = "$layout/6_final_fill.gds"
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -53,11 +53,11 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are inserted after placement; the RTL ties scan_out low"
+reason = "scan flops, chains, lockup latches and the test_mode gates in front of scan_out are inserted after placement; the RTL ties scan_out low"
 
 [[mutants.keep]]
 module = "reference_conditioner"
-reason = "its delay cells are its function: the stage only moves the rising edge by about 0.65 ns, which a zero-delay simulation cannot see; the closing switch simulation with delays judges it"
+reason = "its delay cells are its function: the stage only moves the rising edge by about 0.85 ns at the slow corner, which a zero-delay simulation cannot see; the closing switch simulation with delays judges it"
 
 [[timing.macro_pin]]
 name = ["u_pad_tx_clk/pad", "u_pad_tx_frame/pad", "u_pad_tx_data_*/pad", "u_pad_ring_out/pad", "u_pad_ring_frame_out/pad", "u_pad_scan_out_*/pad"]
