@@ -5,9 +5,8 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Every finding
 below has a failing case, and each fix is part of the Boarfish-LLRF
 Specification. Rows 11 to 13 come from a second review of the fixed plan, and
-rows 14 and 15 were found during implementation. The last column names the
-testbench run or flow step that covers the case, marked "planned" where it
-has not run yet.
+rows 14 to 17 were found during implementation. The last column names the
+testbench run or flow step that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +37,9 @@ has not run yet.
        The board's edges are limited to 0.8 ns (20% to 80%) and the stage is
        sized for that at all three corners.
      - switch; timing sign-off slack including pulse width (whole sign-off
-       run, see the runs records); gate-level switch simulation at the slow,
-       typical and fast corners (planned)
+       run, see the runs records); gate-level switch simulation with delays
+       at the slow, typical and fast corners (``make switch-sim``, shortest
+       low phase 3.46 ns, see ``runs/tree-centre.rst``)
    * - 3
      - With the core on ``ref_b`` and the receive clock still at 65 MHz, a
        frame arrives every 115.6 core cycles against 124 busy cycles, so the
@@ -129,7 +129,9 @@ has not run yet.
      - While ``rst_n`` is low, the synchronizer and enable of the unselected
        side are cleared asynchronously, so the selected reference alone
        starts the clock.
-     - powerup; gate-level switch simulation (planned)
+     - powerup (RTL). The gate-level switch simulation starts with both
+       references running, so a stopped reference at power-up is not
+       simulated at gate level.
    * - 13
      - A deframer soft reset during an update could let the update read
        measurement entries of the reset buffer, sending wrong drives, or
@@ -153,11 +155,33 @@ has not run yet.
      - ring_traffic (op 3, and a capture read before done); a refused
        later word is not exercised
    * - 15
-     - A single delay cell in the conditioning stage keeps the low phase of
-       ``ref_a`` at 3.4 ns only for board reference edges up to 0.8 ns (20%
-       to 80%). A 1 ns edge leaves about 3.28 ns.
-     - medium
-     - The edge rate is specified as at most 0.8 ns. A second delay cell
-       would cover 1 ns but shorten the high phase and cost insertion delay.
+     - A single delay cell in the conditioning stage was planned to keep the
+       low phase of ``ref_a`` at 3.4 ns for board edges up to 0.8 ns (20% to
+       80%). On the routed netlist with delays it left 3.32 ns at the core
+       root at the typical corner and 3.36 ns at the fast one, because the
+       cells behind the pad shorten the low phase too.
+     - high
+     - A second, shorter delay cell (``sg13g2_dlygate4sd1_1``) follows the
+       first. The edge rate stays specified as at most 0.8 ns. The longer
+       lag costs insertion delay, which misses 3.5 ns at the slow corner in
+       func_a and func_b and is listed as open.
      - gate-level switch simulation at the slow, typical and fast corners
-       (planned)
+       (``make switch-sim``: 3.626, 3.474 and 3.460 ns); clock report
+   * - 16
+     - Timing-driven placement removed the conditioning stages' delay cells
+       as buffers, so the routed core clock showed a low phase of 2.84 ns.
+     - high
+     - The conditioning, switch and clock multiplexer cells are kept as
+       instantiated from the floorplan on, and the floorplan script fails
+       if it finds fewer of them than the RTL places.
+     - gate-level switch simulation; floorplan log
+   * - 17
+     - After stitching, each scan output carried its chain's last register
+       in the functional modes, and three chains end on registers without a
+       reset, so ``scan_out`` was unknown after reset although the Interface
+       document states it is 0 outside test mode.
+     - medium
+     - Each scan output is gated by ``test_mode`` when the chains are
+       stitched.
+     - four-state reset check on the routed netlist (``make reset-x``);
+       scan flush through the gates

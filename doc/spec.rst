@@ -540,9 +540,12 @@ needs Metal5 over an SRAM. Results return to the spine on the chain.
 The horizon banks form two rows at the south, banks 0 and 1 pins down above a
 read channel and banks 2 and 3 pins up below it. The read registers sit in
 that channel, which joins the spine. The capture buffers sit at the north
-corners, pins down, with the ring logic and the clock entry between them. The
-rx capture registers and the buffer storage form a strip along the west pads,
-and the transmit group stands along the east pads.
+corners, pins down, with the ring logic between them. The conditioning
+stages, the clock switch and the scan multiplexer stand together at the die
+centre. The rx capture registers and the buffer storage form a strip along
+the west pads. The transmit data and frame registers, the divider and the
+``tx_clk`` buffer form one placement region of 80 by 120 um at the middle of
+the east edge, so that the tree clocks them from one branch.
 
 Every SRAM is placed unrotated or flipped about its horizontal axis, so its
 Metal4 supply pins run north to south and the Metal5 straps cross them.
@@ -633,10 +636,19 @@ route from the north pads to the die centre   0.4 ns
 tree from the centre to the registers         1.6 ns
 ============================================= ==========
 
-These are slow-corner estimates from the Liberty tables. The pad's delay for
-a 0.8 ns board edge and the 0.65 ns conditioning lag leave the tree about
-1.6 ns rather than 1.8 ns. ``scan_clk`` enters from the south at
-about the same distance from the centre as the references from the north.
+These are slow-corner estimates from the Liberty tables, made for a 0.65 ns
+conditioning lag. ``scan_clk`` enters from the south at about the same
+distance from the centre as the references from the north.
+
+The routed layout does not meet the budget at the slow corner. The lag that
+the root phases need is about 0.85 ns there (see Reference conditioning),
+and pad, conditioning, switch and multiplexer take about 2.0 ns to the root
+in func_a and 2.3 ns in func_b, with about 1.55 ns of tree below. The
+project's clock report (``make clock-report``) measures, in every mode at
+the slow, typical and fast corners, the arrival at every core clock sink
+from the clock pad's input pin. Insertion is judged on the latest sink, and
+skew as the spread of the latest arrivals over all core sinks, SRAMs
+included.
 
 Transmit margin
 ~~~~~~~~~~~~~~~

@@ -281,6 +281,9 @@ def main():
                 net = loads.get((instance, "SCD"))
             elif master.startswith("sg13g2_dllrq"):
                 net = loads.get((instance, "D"))
+            elif re.fullmatch(r"scan_out_gate_\d+", instance):
+                # test_mode gate in front of the scan_out pad
+                net = loads.get((instance, "A"))
             elif re.match(r"sg13g2_(buf|dlygate)", master):
                 net = loads.get((instance, "A"))
             elif master.startswith("sg13g2_inv"):

@@ -47,7 +47,11 @@ foreach port [concat [all_inputs] [all_outputs]] {
   set_dont_touch [get_nets [get_full_name $port]]
 }
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+# With the placement stages' margin of 0.1 ns, the sign-off's minimum RC at
+# the fast corner left an SRAM data input 13 ps of hold, so this repair keeps
+# 0.1 ns more.
+set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 0.1}]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $::env(ECO_SETUP_MARGIN)
 
 # Only new and resized cells are legalized, so that the routed cells keep
 # their wires.

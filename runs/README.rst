@@ -24,6 +24,10 @@ run commit  stage reached       WNS (ns) TNS (ns) hold (ns) overflow DRC cells  
 9   (tree)  clock tree          +0.454   0        +0.126    n/a      n/a n/a    n/a        regions with timing-driven placement: worse
 10  7f58f96 hold repair, GDS    +0.213   0        +0.320    n/a      0   n/a    n/a        routed hold repair in all modes; first whole sign-off
 11  8019543 whole sign-off      +0.233   0        +0.100    n/a      0   72,059 1,156,240  spine read select registered; OPEN
+12  1fbe625 sign-off timing     +0.311   0        +0.053    n/a      n/a n/a    n/a        tree options and root at centre: skew 0.198
+13  (tree)  detailed route      +0.472   0        +0.360    n/a      0   n/a    n/a        delay cells kept: insertion 4.149
+14  (tree)  detailed route      n/a      n/a      n/a       n/a      0   n/a    n/a        conditioning at centre: insertion 3.723
+15  0ec9752 sign-off timing     +0.553   0        +0.253    n/a      0   n/a    n/a        transmit region: tx spread 0.070
 === ======= =================== ======== ======== ========= ======== === ====== ========== =============================================================
 
 Rows marked (tree) ran on the working tree between the commits around them;
@@ -32,6 +36,6 @@ is the router's total over-capacity count; detailed routing cleared it.
 
 Records of the runs that decided something: ``synthesis-lanes.rst``, ``place-first.rst``, ``place-spread.rst``,
 ``tree-first.rst``, ``route-first.rst``, ``route-hold.rst``,
-``signoff-first.rst`` and ``signoff-second.rst``. Run 11's slack and area are
+``signoff-first.rst``, ``signoff-second.rst`` and ``tree-centre.rst``. Run 11's slack and area are
 the sign-off command's (worst over modes and corners, hold at the fast
 corner); the other rows are the flow's.
