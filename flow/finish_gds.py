@@ -21,7 +21,7 @@ TILE_SIZE = 400.0
 LAYERS = ["Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 DEFAULT_LAYERS = ["Activ", "GatPoly", "Metal1", "Metal2"]
 
-# spacings from the kit's fill rules (AFil, GFil, MnFil)
+# spacings after the kit's AFil and GFil rules
 FEOL_KEEP = {
     "Activ.filler": [("Activ.drawing", 0.42), ("GatPoly.drawing", 1.1), ("Cont.drawing", 1.1),
                      ("NWell.drawing", 1.0), ("nBuLay.drawing", 1.0), ("TRANS.drawing", 1.0),
@@ -33,8 +33,8 @@ FEOL_KEEP = {
                        ("GatPoly.nofill", 0.0), ("GatPoly.filler", 1.0), ("dfpad.drawing", 1.0)],
 }
 
-# Activ and GatPoly fill never overlap: the kit's LVS would extract a
-# transistor from GatPoly fill across Activ fill.
+# Activ and GatPoly fill never overlap, because the kit's LVS would extract
+# a transistor from GatPoly fill across Activ fill.
 FEOL_GAP = 0.9
 FEOL_PASSES = [
     [("Activ.filler", 0.0, 0.0, 4.0, 4.9), ("GatPoly.filler", 4.9, 0.0, 9.8, 4.9)],
@@ -44,6 +44,7 @@ FEOL_PASSES = [
     [("Activ.filler", 0.0, 0.0, 2.0, 2.0)],
 ]
 
+# MnFil.b and MnFil.c ask 0.42 um
 METAL_GAP = 0.5
 METAL_KEEP = 0.5
 METAL_SIZES = [(4.8, 4.8), (2.0, 4.8), (1.0, 4.8), (1.0, 2.0), (1.0, 1.0)]
@@ -259,7 +260,7 @@ def fill_feol(design, target, inside, threads):
     inset = FEOL_GAP / 2
     zone = (inside.sized(-um(SEAL_MARGIN - inset)) - design.macro_boxes.sized(um(OUTLINE_MARGIN - inset))
             - design.small_boxes.sized(um(OUTLINE_MARGIN - inset)))
-    skip = design.fill_cells | design.small_cells | design.macros
+    skip = design.small_cells | design.macros
     region = None
     for names in FEOL_KEEP.values():
         allowed = tiled(design, threads, zone, keep_out(design, names, skip, inset))
