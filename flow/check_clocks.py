@@ -32,7 +32,7 @@ LIMITS = [
     ("tx_spread", 0.1, "tx group spread"),
     ("port_offset_worst", 0.3, "port registers"),
 ]
-# key of each limit in the pending list, as boarfish:clock-report:KEY
+# key of each limit in the pending list, as clock-report:KEY
 PENDING_KEYS = {"insertion": "insertion", "core skew": "core_skew",
                 "tx group spread": "tx_spread", "port registers": "port_registers"}
 NUMBERS = [
@@ -122,8 +122,8 @@ def read_pending(path):
         return rows
     for line in Path(path).read_text().splitlines():
         fields = line.split(None, 1)
-        if fields and fields[0].startswith("boarfish:clock-report:"):
-            key = fields[0].split(":", 2)[2]
+        if fields and fields[0].startswith("clock-report:"):
+            key = fields[0].split(":", 1)[1]
             if key not in PENDING_KEYS.values():
                 print(f"ERROR unknown pending key {fields[0]}")
                 sys.exit(2)
@@ -211,7 +211,7 @@ def main():
     for miss in misses:
         print(f"MISS  {miss}")
     for key in sorted(set(pending) - {key for key, _ in open_items}):
-        problems.append(f"pending row boarfish:clock-report:{key} has no miss under it and must be removed")
+        problems.append(f"pending row clock-report:{key} has no miss under it and must be removed")
     for problem in problems:
         print(f"ERROR {problem}")
     for mode, corner in sessions:
