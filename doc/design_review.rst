@@ -39,7 +39,7 @@ testbench run or flow step that covers the case.
      - switch; timing sign-off slack including pulse width (whole sign-off
        run, see the runs records); gate-level switch simulation with delays
        at the slow, typical and fast corners (``make switch-sim``, shortest
-       low phase 3.46 ns, see ``runs/tree-centre.rst``)
+       low phase 3.459 ns, see ``runs/signoff-third.rst``)
    * - 3
      - With the core on ``ref_b`` and the receive clock still at 65 MHz, a
        frame arrives every 115.6 core cycles against 124 busy cycles, so the
@@ -166,7 +166,7 @@ testbench run or flow step that covers the case.
        lag costs insertion delay, which misses 3.5 ns at the slow corner in
        func_a and func_b and is listed as open.
      - gate-level switch simulation at the slow, typical and fast corners
-       (``make switch-sim``: 3.626, 3.474 and 3.460 ns); clock report
+       (``make switch-sim`` in the whole sign-off run of ``runs/signoff-third.rst``: 3.626, 3.473 and 3.459 ns); clock report
    * - 16
      - Timing-driven placement removed the conditioning stages' delay cells
        as buffers, so the routed core clock showed a low phase of 2.84 ns.

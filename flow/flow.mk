@@ -97,7 +97,7 @@ check: $(FLOW_RESULTS)/3_place.def
 
 # openroad's offscreen save_image wrote no file here, so the picture is drawn by KLayout
 picture: $(FLOW_RESULTS)/3_place.def
-	PICTURE_DEF=$< PICTURE_PNG=$(FLOW_WORK)/place.png LEF_FILES="$(LAYOUT_LEFS)" \
+	PICTURE_DEF=$< PICTURE_PNG=$(FLOW_WORK)/place.png PICTURE_SIZE=600 LEF_FILES="$(LAYOUT_LEFS)" \
 	  $(PYTHON_EXE) $(PROJECT_ROOT)/flow/picture.py
 
 clean:

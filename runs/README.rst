@@ -27,7 +27,8 @@ run commit  stage reached       WNS (ns) TNS (ns) hold (ns) overflow DRC cells  
 12  1fbe625 sign-off timing     +0.311   0        +0.053    n/a      n/a n/a    n/a        tree options and root at centre: skew 0.198
 13  (tree)  detailed route      +0.472   0        +0.360    n/a      0   n/a    n/a        delay cells kept: insertion 4.149
 14  (tree)  detailed route      n/a      n/a      n/a       n/a      0   n/a    n/a        conditioning at centre: insertion 3.723
-15  0ec9752 sign-off timing     +0.553   0        +0.253    n/a      0   n/a    n/a        transmit region: tx spread 0.070
+15  0ec9752 sign-off timing     +0.139   0        +0.013    n/a      0   n/a    n/a        transmit region: tx spread 0.070
+16  6cc6119 whole sign-off      +0.131   0        +0.159    n/a      0   75,148 1,177,137  seal ring and fill, hold margin 0.2; OPEN
 === ======= =================== ======== ======== ========= ======== === ====== ========== =============================================================
 
 Rows marked (tree) ran on the working tree between the commits around them;
@@ -36,6 +37,15 @@ is the router's total over-capacity count; detailed routing cleared it.
 
 Records of the runs that decided something: ``synthesis-lanes.rst``, ``place-first.rst``, ``place-spread.rst``,
 ``tree-first.rst``, ``route-first.rst``, ``route-hold.rst``,
-``signoff-first.rst``, ``signoff-second.rst`` and ``tree-centre.rst``. Run 11's slack and area are
-the sign-off command's (worst over modes and corners, hold at the fast
+``signoff-first.rst``, ``signoff-second.rst``, ``tree-centre.rst`` and ``signoff-third.rst``. The slack of runs 11, 12, 15 and 16 and the
+area of runs 11 and 16 are the sign-off command's (worst over modes and corners, hold at the fast
 corner); the other rows are the flow's.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3af4cee, with LANES = 16. At placement the
+standard cells cover 1.093 mm2 (66,745 cells), and 66% utilization of the
+core less SRAMs and halos gives a core of 1,848.48 by 1,848.42 um and a die
+of 2,585 um square (6.682 mm2). Later RTL changes need a reason from a
+report, a review or a failing test.
