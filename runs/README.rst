@@ -37,7 +37,7 @@ is the router's total over-capacity count; detailed routing cleared it.
 
 Records of the runs that decided something: ``synthesis-lanes.rst``, ``place-first.rst``, ``place-spread.rst``,
 ``tree-first.rst``, ``route-first.rst``, ``route-hold.rst``,
-``signoff-first.rst``, ``signoff-second.rst``, ``tree-centre.rst`` and ``signoff-third.rst``. The slack of runs 11, 12, 15 and 16 and the
+``signoff-first.rst``, ``signoff-second.rst``, ``tree-centre.rst``, ``signoff-third.rst`` and ``mutant-survivors.rst``. The slack of runs 11, 12, 15 and 16 and the
 area of runs 11 and 16 are the sign-off command's (worst over modes and corners, hold at the fast
 corner); the other rows are the flow's.
 
