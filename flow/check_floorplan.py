@@ -6,7 +6,7 @@ import sys
 
 TARGET_UTILIZATION = 66.0
 UTILIZATION_TOLERANCE = 1.0
-DIE_LIMIT_UM2 = 7.0e6
+DIE_SIDE_UM = 2585.0
 PAD_WIDTH = 80.0
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SCAN_CHAINS = 6
@@ -151,7 +151,8 @@ def main():
     # die and core
     die_x1, die_y1, die_x2, die_y2 = design["die"]
     die_area = (die_x2 - die_x1) * (die_y2 - die_y1)
-    record("die under 7 mm2", die_area < DIE_LIMIT_UM2, f"{die_x2 - die_x1:.0f} x {die_y2 - die_y1:.0f} um = {die_area / 1e6:.3f} mm2")
+    frozen = die_x2 - die_x1 == DIE_SIDE_UM and die_y2 - die_y1 == DIE_SIDE_UM
+    record("die at the frozen outline", frozen, f"{die_x2 - die_x1:.0f} x {die_y2 - die_y1:.0f} um = {die_area / 1e6:.3f} mm2")
     core = (
         min(r[1] for r in design["rows"]),
         min(r[2] for r in design["rows"]),

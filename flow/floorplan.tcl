@@ -6,7 +6,15 @@ set db [ord::get_db]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
-set target_utilization 0.66
+# outline frozen at RTL freeze
+# 66% utilization of the core less SRAMs and halos gave 489 rows of 3,851
+# sites and a die of 2,585 um square. The outline stays so whatever the cell
+# count does later, and the utilization below is only reported.
+set rows 489
+set sites 3851
+set die_size 2585.0
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {$sites * $site_width}]
 
 # standard-cell area, scan flops counted at their scan size
 set cell_area 0.0
@@ -25,39 +33,15 @@ foreach entry [scan_flops [dict keys $::scan_masters]] {
 set cell_area [expr {($cell_area + $scan_growth) * $::env(PLACEMENT_CELL_GROWTH)}]
 
 set halo [sram_halo]
-
-# core side from utilization over the area the SRAMs leave
-set core_size [expr {sqrt($cell_area / $target_utilization) + 1000.0}]
-for {set pass 0} {$pass < 8} {incr pass} {
-  lassign [sram_arrangement $core_size $halo $row_height] placements band
-  set blocked [union_area [sram_keepouts $placements $halo $core_size]]
-  set core_size [expr {sqrt($cell_area / $target_utilization + $blocked)}]
-}
-
-# square core on whole rows, width on whole sites
-set rows [expr {round($core_size / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_height / $site_width)}]
-set core_width [expr {$sites * $site_width}]
 lassign [sram_arrangement $core_height $halo $row_height] placements band spine
 set blocked [union_area [sram_keepouts $placements $halo $core_height]]
 set free_area [expr {$core_width * $core_height - $blocked}]
 set utilization [expr {$cell_area / $free_area}]
 
-# bands and spine need room for their logic whatever the cell area says
+# bands and spine need room for their logic
 set minimum_channel [expr {2 * $halo + 20 * $row_height}]
-set shortfall [expr {max(0.0, 2 * ($minimum_channel - $band), $minimum_channel - $spine)}]
-if {$shortfall > 0.0} {
-  puts [format "floorplan: WARNING lane band %.1f um or spine %.1f um under %.1f um, core grown by %.1f um, utilization falls below target" \
-    $band $spine $minimum_channel $shortfall]
-  set rows [expr {int(ceil(($core_height + $shortfall) / $row_height))}]
-  set core_height [expr {$rows * $row_height}]
-  set sites [expr {round($core_height / $site_width)}]
-  set core_width [expr {$sites * $site_width}]
-  lassign [sram_arrangement $core_height $halo $row_height] placements band spine
-  set blocked [union_area [sram_keepouts $placements $halo $core_height]]
-  set free_area [expr {$core_width * $core_height - $blocked}]
-  set utilization [expr {$cell_area / $free_area}]
+if {$band < $minimum_channel || $spine < $minimum_channel} {
+  error [format "floorplan: lane band %.1f um or spine %.1f um under %.1f um" $band $spine $minimum_channel]
 }
 
 # die: pad ring depth outside the core, or the longest pad side if larger
@@ -68,7 +52,9 @@ set power_ring_clearance 40.0
 set most_pads_on_a_side 24
 set pad_limited [expr {2 * ($ring_offset + $pad_depth) + $most_pads_on_a_side * ($pad_width + 1.0) + 1.0}]
 set core_limited [expr {$core_width + 2 * ($ring_offset + $pad_depth + $power_ring_clearance)}]
-set die_size [expr {ceil(max($pad_limited, $core_limited))}]
+if {$die_size < max($pad_limited, $core_limited)} {
+  error [format "floorplan: die %.0f um is under the pad ring's %.0f um or the core's %.0f um" $die_size $pad_limited $core_limited]
+}
 
 # core origin on the site and row grid, centred
 set core_x [expr {round(($die_size - $core_width) / 2.0 / $site_width) * $site_width}]

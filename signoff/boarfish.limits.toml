@@ -1,14 +1,17 @@
 # Boarfish-LLRF, the whole chip with its pad ring, as the specification fixes it
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 200000                 # ceiling: twice the estimate of 100,000 placed cells
+cells = 150000                 # ceiling: twice the estimate of 75,000 placed cells at 16 lanes
 
 [limits]
 ir_drop_pct = 3                # static drop on each supply net
 
+# Metal1 to Metal5 carry signals and TopMetal1 and TopMetal2 carry power
+# only. The signal pads' bond pads are drawn in TopMetal2 and count as ports,
+# so the signal layer rule is held on the routed wires by the project's own
+# check rather than by a top layer here.
 [routing]
-top_layer = "Metal5"           # Metal1 to Metal5 carry signals
-top_supply_layer = "TopMetal2" # TopMetal1 and TopMetal2 carry power only
+top_supply_layer = "TopMetal2"
 
 [decks]
 density = true                 # the chip is filled
@@ -104,7 +107,7 @@ load_ff = 10000.0              # 10 pF board load on every output
 # targets
 [[goal]]
 figure = "die_area_um2"
-max = 7000000.0                # the die, pad ring included, under 7 mm2
+max = 6682225.0                # 2,585 um square: 66% utilization at RTL freeze, under 7 mm2
 
 [[goal]]
 figure = "macro_area_um2"
@@ -112,7 +115,7 @@ min = 1538000.0                # eight 256x64, four 512x64 and two two-port 256x
 
 [[goal]]
 figure = "bench_update_cycles"
-max = 128                      # one update in 128 core cycles at 32 lanes
+max = 252                      # one update in 252 core cycles at 16 lanes
 
 [[goal]]
 figure = "drive_latency_over_interval"
