@@ -1,3 +1,13 @@
+# reference conditioning
+# The conditioning gate's output rises when its direct input falls, before
+# the delayed input follows, so the arc from the delayed input only ever
+# ends the high phase. The timer would take that arc for the rising edge
+# too and add the chain's delay to the insertion. With the arc disabled the
+# timer places the falling edge early by the chain's delay, which shortens
+# the high phase in its pulse-width checks. The routed switch simulation
+# with delays measures both phases at the core root at three corners.
+set_disable_timing -from B -to Y [get_cells -hierarchical {*u_condition_a.u_nand *u_condition_b.u_nand}]
+
 # hold uncertainty, setup is set with each clock
 set_clock_uncertainty -hold 0.05 [all_clocks]
 

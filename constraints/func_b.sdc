@@ -21,7 +21,7 @@ set_case_analysis 0 [get_ports scan_en]
 # The timer's check of clocks at registers does not see the switch's case
 # analysis and finds both references there. A combinational copy of the
 # selected reference at the root gives the core one clock.
-create_generated_clock -name core_clk -combinational -source [get_ports ref_b] \
+create_generated_clock -name core_clk -combinational -invert -source [get_ports ref_b] \
     [get_pins -hierarchical *u_core_clock_mux.u_mux/X]
 set_clock_uncertainty -setup 0.256 [get_clocks core_clk]
 

@@ -63,19 +63,49 @@ output would be 3.30 ns for a fast edge and 2.72 ns for a 1 ns edge.
 The board must drive ``ref_a`` and ``ref_b`` with edges of at most 0.8 ns from
 20% to 80% of the swing.
 
-Each reference passes one conditioning stage, ``out = in AND delayed(in)``, so
-the rising edge is delayed by the chain and the falling edge is not. The chain
-is an ``sg13g2_dlygate4sd3_1`` followed by an ``sg13g2_dlygate4sd1_1``, with a
-rising lag of about 0.8 ns at the slow corner on the routed layout. With the
-first cell alone, the gate-level switch simulation measured a shortest low
-phase at the core root of 3.32 ns at the typical corner and 3.36 ns at the
-fast one (board edge 0.8 ns), because the cells behind the pad shorten the
-low phase too. The second cell raises these to about 3.44 ns. The delay
-cells scale with the corner more than the pad's lag does, so the chain is
-longer than the slow corner alone needs, and it costs the insertion delay
-its lag (see Clock). The conditioning, switch and multiplexer cells are kept
-as instantiated through the layout, and are placed together at the die
-centre.
+Each reference passes one conditioning stage,
+``out = NAND(in, delayed(in))``. The stage inverts, so the core clock rises
+with the pad's falling transition through one gate, and the delay chain
+moves only the core clock's falling edge, which ends the high phase that
+the pad's slow fall shortens. The stretch therefore lies on the inactive
+edge and adds nothing to the insertion delay. The chain is an
+``sg13g2_dlygate4sd3_1`` followed by an ``sg13g2_dlygate4sd1_1``.
+
+With ``T`` the reference period, ``d`` the pad's fall delay less its rise
+delay and ``L`` the chain's rising delay (with the gate's own difference
+between its two arcs), the stage's output is high for ``T/2 - d + L`` and
+low for ``T/2 + d - L``. Both phases stay at 3.4 ns or more while ``L`` lies
+within ``d - (T/2 - 3.4)`` and ``d + (T/2 - 3.4)``. The window from the
+kit's Liberty tables (``flow/stretch_window.py``; pad load 30 fF, board
+edges 0.12 ns and 0.8 ns, 20% to 80%) is, for ``ref_a``:
+
+======== ============ ====== ====== ====== ================ ====== ======
+corner   board edge   rise   fall   L      window for L     high   low
+======== ============ ====== ====== ====== ================ ====== ======
+slow     fast         0.135  0.689  0.898  0.107 to 0.999   4.190  3.502
+slow     0.8 ns       0.138  1.119  0.898  0.536 to 1.428   3.762  3.930
+typical  fast         0.088  0.456  0.592  -0.077 to 0.815  4.070  3.622
+typical  0.8 ns       0.088  0.925  0.592  0.392 to 1.284   3.601  4.091
+fast     fast         0.055  0.304  0.416  -0.197 to 0.695  4.013  3.679
+fast     0.8 ns       0.055  0.789  0.416  0.288 to 1.180   3.528  4.164
+======== ============ ====== ====== ====== ================ ====== ======
+
+Times are in ns. ``ref_b`` has a longer period and a wider window. These
+are estimates from the tables alone: the switch, the scan multiplexer and
+the tree shift both phases again, and the gate-level switch simulation with
+extracted delays measures the phases at the core root. Because the cells
+behind the stage lengthen the high phase at the root, the inverted stage
+leaves more margin on the short phase than the non-inverting stage of the
+earlier design, whose chain delayed the active edge by about 0.85 ns at the
+slow corner.
+
+The timer would take the arc from the delayed input for the rising edge
+too, although the output has already risen with the direct input, so that
+arc is disabled in the constraints. The timer then places the falling edge
+early by ``L``, which shortens the high phase in its pulse-width checks.
+
+The conditioning, switch and multiplexer cells are kept as instantiated
+through the layout, and are placed together at the die centre.
 
 Clock switch
 ~~~~~~~~~~~~
@@ -83,13 +113,18 @@ Clock switch
 The switch selects ``ref_a`` when ``ref_sel`` is 0 and ``ref_b`` when it is 1.
 The strap may change while the chip runs.
 
+The switch works on the conditioned references, whose rising edges are
+the pads' falling transitions. "Rising" and "low" below refer to the
+conditioned clocks.
+
 * Each side has a request, ``sel_a = ~ref_sel & ~enable_b`` and
   ``sel_b = ref_sel & ~enable_a``, synchronized by two registers on the rising
   edge of its own reference.
 * The synchronized request loads an enable register on the falling edge of the
   same reference.
 * ``clk = (ref_a & enable_a) | (ref_b & enable_b)``, built from instantiated
-  kit cells so that synthesis keeps the structure.
+  kit cells as two levels of two-input NAND gates, so that synthesis keeps the
+  structure.
 
 A side is enabled only after the other side's enable has fallen, and every
 enable changes while its own reference is low. The output phases are
@@ -624,31 +659,33 @@ Clock
 The insertion delay from any clock pad through the conditioning stage and both
 multiplexers to the registers must stay under 3.5 ns in each mode, and the
 core skew under 0.6 ns. Port registers of each clock stay within 300 ps of
-that clock's mean arrival. The budget at the slow corner:
+that clock's mean arrival, and the transmit registers and divider within
+100 ps of each other. The path at the slow corner in func_a, on the routed
+layout (clock report of the layout described in the runs records):
 
 ============================================= ==========
-stage                                         budget
+stage                                         delay
 ============================================= ==========
-pad and conditioning stage (rising edge,      0.9 ns
-0.8 ns board edge)
-clock switch and scan multiplexer             0.6 ns
-route from the north pads to the die centre   0.4 ns
-tree from the centre to the registers         1.6 ns
+pad, falling transition                       0.87 ns
+wire from the north pads to the die centre    0.35 ns
+conditioning gate, switch and scan            0.47 ns
+multiplexer
+tree from the centre to the latest register   1.60 ns
 ============================================= ==========
 
-These are slow-corner estimates from the Liberty tables, made for a 0.65 ns
-conditioning lag. ``scan_clk`` enters from the south at about the same
-distance from the centre as the references from the north.
+The core clock rises with the pad's falling transition (see Reference
+conditioning), so the conditioning lag is not in this path. ``scan_clk``
+enters from the south at about the same distance from the centre as the
+references from the north. The tree is built from the 8 and 16 drive
+buffers and inverters only, and the transmit registers and divider hang
+below one kept buffer in their region, so that the tree gives them one
+subtree.
 
-The routed layout does not meet the budget at the slow corner. The lag that
-the root phases need is about 0.85 ns there (see Reference conditioning),
-and pad, conditioning, switch and multiplexer take about 2.0 ns to the root
-in func_a and 2.3 ns in func_b, with about 1.55 ns of tree below. The
-project's clock report (``make clock-report``) measures, in every mode at
-the slow, typical and fast corners, the arrival at every core clock sink
-from the clock pad's input pin. Insertion is judged on the latest sink, and
-skew as the spread of the latest arrivals over all core sinks, SRAMs
-included.
+The project's clock report (``make clock-report``) measures, in every mode
+at the slow, typical and fast corners, the arrival at every core clock sink
+from the clock pad's input pin, with the port nets left unextracted as in
+the sign-off's parasitics. Insertion is judged on the latest sink, and skew
+as the spread of the latest arrivals over all core sinks, SRAMs included.
 
 Transmit margin
 ~~~~~~~~~~~~~~~

@@ -16,8 +16,8 @@ module clock_switch (
     wire ref_b_n;
     wire enable_a;
     wire enable_b;
-    wire gated_a;
-    wire gated_b;
+    wire gated_a_n;
+    wire gated_b_n;
 
     // unselected side held off during chip reset
     // the selected side is never reset, so the core clock runs through the
@@ -77,23 +77,23 @@ module clock_switch (
         .RESET_B (clear_b_n)
     );
 
-    // gate and merge
-    sg13g2_and2_2 u_gate_a (
-        .X (gated_a),
+    // gate and merge, an AND-OR in two inverting stages
+    sg13g2_nand2_2 u_gate_a (
+        .Y (gated_a_n),
         .A (ref_a),
         .B (enable_a)
     );
 
-    sg13g2_and2_2 u_gate_b (
-        .X (gated_b),
+    sg13g2_nand2_2 u_gate_b (
+        .Y (gated_b_n),
         .A (ref_b),
         .B (enable_b)
     );
 
-    sg13g2_or2_2 u_merge (
-        .X (clock_out),
-        .A (gated_a),
-        .B (gated_b)
+    sg13g2_nand2_2 u_merge (
+        .Y (clock_out),
+        .A (gated_a_n),
+        .B (gated_b_n)
     );
 
 endmodule

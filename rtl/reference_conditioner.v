@@ -6,10 +6,10 @@ module reference_conditioner (
     wire delayed_long;
     wire delayed;
 
-    // The chain delays the rising edge by about 0.73 ns at the slow corner.
-    // One sg13g2_dlygate4sd3_1 alone left a low phase of 3.32 ns at the core
-    // root at the typical corner in the gate-level switch simulation, so a
-    // shorter second cell follows it.
+    // The output is inverted: its rising edge, the core's active edge, follows
+    // the pad's falling transition through one gate, and the delay chain only
+    // moves the falling edge. That edge ends the phase which the pad's slow
+    // fall shortens, so the stretch costs no insertion delay.
     sg13g2_dlygate4sd3_1 u_delay_long (
         .X (delayed_long),
         .A (clock_in)
@@ -20,9 +20,9 @@ module reference_conditioner (
         .A (delayed_long)
     );
 
-    // rising edge follows the delayed copy, falling edge the direct one
-    sg13g2_and2_2 u_and (
-        .X (clock_out),
+    // rising edge from the direct input, falling edge from the delayed copy
+    sg13g2_nand2_2 u_nand (
+        .Y (clock_out),
         .A (clock_in),
         .B (delayed)
     );
