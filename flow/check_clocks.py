@@ -10,12 +10,12 @@ from pathlib import Path
 MODES = {
     "func_a": {
         "ports": "core_clk ref_a",
-        "through": ["u_pad_ref_a/*", "*u_condition_a.u_and/*", "*u_clock_switch.u_merge/*",
+        "through": ["u_pad_ref_a/*", "*u_condition_a.u_nand/*", "*u_clock_switch.u_merge/*",
                     "*u_core_clock_mux.u_mux/*"],
     },
     "func_b": {
         "ports": "core_clk ref_b",
-        "through": ["u_pad_ref_b/*", "*u_condition_b.u_and/*", "*u_clock_switch.u_merge/*",
+        "through": ["u_pad_ref_b/*", "*u_condition_b.u_nand/*", "*u_clock_switch.u_merge/*",
                     "*u_core_clock_mux.u_mux/*"],
     },
     "shift": {

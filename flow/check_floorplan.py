@@ -10,6 +10,7 @@ DIE_SIDE_UM = 2585.0
 PAD_WIDTH = 80.0
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SCAN_CHAINS = 6
+TRANSMIT_CELLS = 21
 EDGE_OF_PORT = [
     (r"rx_", "west"), (r"tx_", "east"), (r"ref_[ab]$", "north"), (r"ring_", "north"),
     (r"ref_sel$", "south"), (r"rst_n$", "south"), (r"test_mode$", "south"), (r"scan_", "south"),
@@ -98,6 +99,10 @@ def read_def(path):
         connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
         layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", statement))
         design["nets"][name] = {"connections": connections, "layers": layers}
+    design["groups"] = {}
+    for statement in statements(text, "GROUPS"):
+        words = statement.split("+")[0].split()
+        design["groups"][words[1]] = words[2:]
     for statement in statements(text, "SPECIALNETS"):
         name = statement.split()[1]
         design["special"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
@@ -181,6 +186,12 @@ def main():
         keepouts.append((max(core[0], x1 - halo_setting), max(core[1], y1 - halo_setting),
                          min(core[2], x2 + halo_setting), min(core[3], y2 + halo_setting)))
     record("fourteen SRAMs", len(blocks) == 14, f"{len(blocks)}")
+
+    # transmit group: registers, divider and tx_clk buffer in their region
+    members = design["groups"].get("transmit_group", [])
+    transmit = [m for m in members if re.search(r"u_transmit\.(tx_data|tx_frame|tx_divider|u_tx_clock_buffer)", m)]
+    record("transmit registers, divider and buffer in their group", len(transmit) == TRANSMIT_CELLS,
+           f"{len(transmit)} of {len(members)} members")
     cells = {n: c for n, c in components.items() if macros[c["master"]]["class"].startswith("CORE")
              and not re.match(r"sg13g2_(fill|decap)", c["master"])}
     cell_area = sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1] for c in cells.values())

@@ -8,8 +8,42 @@ read_sdc $::env(MODE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # extracted wires
+# The extraction puts about 1.5 pF of the I/O cell's own pin metal on each
+# port net, which the pad's library model already holds. Port nets are left
+# unextracted, as in the sign-off's parasitics, so that the board driver
+# does not see a falling edge of over 1 ns at the reference pad.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(SPEF_FILE)
+write_spef $::env(SPEF_FILE).full
+set input [open $::env(SPEF_FILE).full]
+set output [open $::env(SPEF_FILE) w]
+set held {}
+set port_nets 0
+while {[gets $input line] >= 0} {
+  if {[string match {\*D_NET *} $line]} {
+    set held [list $line]
+    continue
+  }
+  if {[llength $held] > 0} {
+    lappend held $line
+    if {[string match {\*END*} $line]} {
+      if {[lsearch -glob $held {\*P *}] >= 0} {
+        incr port_nets
+      } else {
+        puts $output [join $held \n]
+      }
+      set held {}
+    }
+    continue
+  }
+  puts $output $line
+}
+close $input
+close $output
+file delete $::env(SPEF_FILE).full
+if {$port_nets == 0} {
+  error "no port net found in the extracted parasitics"
+}
+puts "clock report: $port_nets port nets left unextracted"
 read_spef $::env(SPEF_FILE)
 
 set core_clock core_clk
@@ -179,13 +213,13 @@ proc pad_path {clock} {
     set iterator [$vertex path_iterator rise max]
     while {[$iterator has_next]} {
       set path [$iterator next]
-      if {[regexp "^\\S+ \\S+ \\S+ $master \\^ \\(clock prop\\)" [$path tag]]} {
+      if {[regexp "^\\S+ \\S+ \\S+ $master (\[\\^v\]) \\(clock prop\\)" [$path tag] -> master_edge]} {
         set pins [lreverse [lmap point [$path pins] {get_full_name $point}]]
         $iterator finish
         if {[lindex $pins 0] ne $port || [llength $pins] < 2} {
           error "$clock: the path of $master starts at [lindex $pins 0], not at $port"
         }
-        return [list $master $pins $root]
+        return [list $master $pins $root $master_edge]
       }
     }
     $iterator finish
@@ -193,8 +227,11 @@ proc pad_path {clock} {
   error "$clock: no path of $master found from $port"
 }
 
+# The core clock rises with the pad's falling transition, because the
+# conditioning gate inverts, so each sink edge is measured from the pad edge
+# that starts it.
 proc pad_offsets {clock} {
-  lassign [pad_path $clock] master pins root
+  lassign [pad_path $clock] master pins root master_edge
   set pad_pin [sta::find_pin [lindex $pins 1]]
   set offsets [dict create]
   dict for {key time} [dict merge [pin_arrivals $pad_pin rise] [pin_arrivals $pad_pin fall]] {
@@ -203,7 +240,15 @@ proc pad_offsets {clock} {
       dict set offsets [list $edge $min_max] $time
     }
   }
-  return [list [lindex $pins 1] $offsets $pins $root]
+  set opposite [expr {$master_edge eq "^" ? "v" : "^"}]
+  foreach min_max {min max} {
+    if {![dict exists $offsets [list $master_edge $min_max]] || ![dict exists $offsets [list $opposite $min_max]]} {
+      error "$clock: no $min_max arrival of $master at [lindex $pins 1]"
+    }
+    dict set offsets [list sink^ $min_max] [dict get $offsets [list $master_edge $min_max]]
+    dict set offsets [list sinkv $min_max] [dict get $offsets [list $opposite $min_max]]
+  }
+  return [list [lindex $pins 1] $offsets $pins $root $master_edge]
 }
 
 proc latencies {clock} {
@@ -213,8 +258,8 @@ proc latencies {clock} {
   dict for {name values} [dict get $sinks $clock] {
     lassign $values early late edge
     dict set result $name [list \
-      [expr {$early - [dict get $offsets [list $edge min]]}] \
-      [expr {$late - [dict get $offsets [list $edge max]]}]]
+      [expr {$early - [dict get $offsets [list sink$edge min]]}] \
+      [expr {$late - [dict get $offsets [list sink$edge max]]}]]
   }
   return $result
 }
@@ -245,8 +290,9 @@ add_row clock $core_clock
 if {![dict exists $sinks $core_clock]} {
   error "no sink of $core_clock"
 }
-lassign [pad_offsets $core_clock] pad_pin offsets path_pins root
+lassign [pad_offsets $core_clock] pad_pin offsets path_pins root master_edge
 add_row clock_port [lindex $path_pins 0] $pad_pin
+add_row pad_edge [expr {$master_edge eq "^" ? "rise" : "fall"}] "pad transition that starts a rising core edge"
 set missing {}
 foreach pattern $::env(CLOCK_THROUGH) {
   if {[lsearch -glob [concat $path_pins [list $root]] $pattern] < 0} {
@@ -258,12 +304,12 @@ if {[llength $missing] == 0} {
 } else {
   add_row clock_path missing [join $missing " "]
 }
-add_row pad_arrival_late [ns [dict get $offsets {^ max}]] "board driver into the pad wiring, left out"
-add_row pad_arrival_early [ns [dict get $offsets {^ min}]]
+add_row pad_arrival_late [ns [dict get $offsets {sink^ max}]] "board driver into the pad wiring, left out"
+add_row pad_arrival_early [ns [dict get $offsets {sink^ min}]]
 if {$root ne ""} {
   set root_arrivals [pin_arrivals [sta::find_pin $root] rise]
   foreach {label min_max} {late max early min} {
-    set time [expr {[dict get $root_arrivals [list $core_clock ^ $min_max]] - [dict get $offsets [list ^ $min_max]]}]
+    set time [expr {[dict get $root_arrivals [list $core_clock ^ $min_max]] - [dict get $offsets [list sink^ $min_max]]}]
     add_row root_arrival_$label [ns $time] $root
   }
 }

@@ -14,6 +14,9 @@ foreach inst [$block getInsts] {
 }
 
 # swap to the scan twin
+# A register in a placement group, such as the transmit group, is put back
+# into it, because the new instance belongs to no group.
+set regrouped 0
 foreach entry [scan_flops $plain_masters] {
   lassign $entry inst domain
   set name [$inst getName]
@@ -25,17 +28,22 @@ foreach entry [scan_flops $plain_masters] {
       lappend connections [[$iterm getMTerm] getName] $net
     }
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan_inst [odb::dbInst_create $block $scan_master $name]
   foreach {pin net} $connections {
     [$scan_inst findITerm $pin] connect $net
+  }
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
+    incr regrouped
   }
   [$scan_inst findITerm SCE] connect $scan_enable
   incr swapped
 }
 set skipped [expr {$skipped - $swapped}]
 
-puts "scan: $swapped registers swapped to scan masters, $skipped left off scan (not on scan_clk in shift)"
+puts "scan: $swapped registers swapped to scan masters, $skipped left off scan (not on scan_clk in shift), $regrouped put back into their groups"
 if {$swapped == 0} {
   error "scan: no register swapped"
 }
