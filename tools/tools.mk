@@ -12,7 +12,12 @@ EQUIV_TOOL ?= eqcheck
 # shift constraints name. Leaves aim at 150 ps of slew at the slow corner
 # (about 100 ps at the typical one, under the limit of 150 ps there), which
 # took about 0.2 ns off the insertion delay against the default aim of 84 ps.
-LAYOUT_CTS_OPTIONS ?= -no_timing -no_gate_clones -max_slew 0.15
+# The tree is built of the 8 and 16 drive buffers and inverters alone. With
+# the weaker cells the lowest levels took 0.27 to 0.30 ns each and a gated
+# branch seven levels, and with buffers alone the wire from the reference
+# pads took 0.15 ns longer.
+LAYOUT_CTS_OPTIONS ?= -no_timing -no_gate_clones -max_slew 0.15 \
+  -buf_list {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
 
 KIT_MODELS ?= tb/kit_models.f
 BENCH_TOP ?= boarfish_tb
