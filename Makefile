@@ -5,7 +5,7 @@ PLACED_DEF ?= build/flow/results/ihp-sg13g2/boarfish/base/3_place.def
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: lint test synth equiv equiv-route scan-flush reset-x switch-sim layout own-checks floorplan-report clock-report early signoff clean clean-synth FORCE
+.PHONY: lint test synth equiv equiv-route scan-flush reset-x switch-sim layout own-checks floorplan-report layer-check clock-report early signoff clean clean-synth FORCE
 
 # A stage is rebuilt when the content of its inputs changes. Each stamp holds
 # the hashes of those inputs and is rewritten only when they differ, so its
@@ -61,10 +61,13 @@ layout: build/synth/boarfish.v
 	$(MAKE) -f flow/flow.mk FLOW_THREADS=8 final gds
 
 # the project's own checks of what the sign-off command does not measure
-own-checks: floorplan-report clock-report scan-flush reset-x switch-sim
+own-checks: floorplan-report layer-check clock-report scan-flush reset-x switch-sim
 
 floorplan-report:
 	$(MAKE) -f flow/flow.mk check
+
+layer-check:
+	$(MAKE) -f flow/flow.mk layer-check
 
 clock-report:
 	$(MAKE) -f flow/flow.mk clock-report

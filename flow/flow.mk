@@ -20,7 +20,7 @@ FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(SDC_FILE) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts route eco final gds views clock-report check picture clean FORCE
+.PHONY: floorplan place cts route eco final gds views clock-report check layer-check picture clean FORCE
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 place: $(FLOW_RESULTS)/3_place.def
@@ -94,6 +94,10 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_std
 check: $(FLOW_RESULTS)/3_place.def
 	python3 $(PROJECT_ROOT)/flow/check_floorplan.py --def $< --config $(PROJECT_ROOT)/flow/config.mk \
 	  --lef $(LAYOUT_LEFS)
+
+# signal and clock wiring on Metal1 to Metal5, top metal only at the pads
+layer-check: $(FLOW_RESULTS)/6_final.def
+	python3 $(PROJECT_ROOT)/flow/check_layers.py --def $< --lef $(LAYOUT_LEFS)
 
 # openroad's offscreen save_image wrote no file here, so the picture is drawn by KLayout
 picture: $(FLOW_RESULTS)/3_place.def
