@@ -123,15 +123,21 @@ $(SIMULATOR) sim -f $(KIT_MODELS) -nospecify $(SCAN_NETLIST) $(SCAN_DIR)/scan_ch
   tests/scan_flush_tb.sv --top scan_flush_tb --seed $(BENCH_SEED)
 endef
 
-# reference switch on the routed netlist, with delays at three corners
+# reference switch and power-up on the routed netlist, with delays at three
+# corners
 # The RTL runs the same testbench first, without delays. A corner whose
 # delays cannot be written stops the command. Every simulation runs to its
-# end, and the checker then judges all of them and fails on any miss.
+# end or to its time limit, and the checker then judges all of them and
+# fails on any miss.
 FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
 SWITCH_DIR ?= build/switchsim
 SWITCH_THREADS ?= 4
 SWITCH_ARGS ?=
 SWITCH_CORNERS ?= slow typ fast
+SWITCH_POWERUP_CORNERS ?= $(SWITCH_CORNERS)
+# power-up runs by selected reference and level of the static one
+SWITCH_POWERUPS ?= a_low a_high b_low b_high
+SWITCH_TIMEOUT ?= 900
 SWITCH_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 switch_libs = $(SWITCH_PLATFORM)/lib/sg13g2_stdcell_$(1).lib $(SWITCH_PLATFORM)/lib/sg13g2_io_$(2).lib \
   $(foreach macro,1P_256x64 1P_512x64 2P_256x32,$(KIT_LIB_DIR)/sg13g2_sram/lib/RM_IHPSG13_$(macro)_c2_bm_bist_$(3).lib)
@@ -143,10 +149,26 @@ SWITCH_DELAYS_typ = max
 SWITCH_DELAYS_fast = min
 SWITCH_SIM = $(SIMULATOR) sim tests/switch_sim_tb.sv --top switch_sim_tb --seed $(BENCH_SEED) \
   --threads $(SWITCH_THREADS) $(SWITCH_ARGS)
+switch_powerup = +scenario=powerup +strap=$(if $(filter b_%,$(1)),1,0) +static_level=$(if $(filter %_high,$(1)),1,0)
+switch_timed = -f tests/kit_models_timed.f -DNETLIST $(SWITCH_DIR)/routed.v -sdf_port_wires \
+  -sdf $(SWITCH_DELAYS_$(1)):switch_sim_tb.dut=$(SWITCH_DIR)/$(1).sdf -tchk_report $(SWITCH_DIR)/$(2)_tchk.txt
+SWITCH_RUNS = rtl $(addprefix rtl_powerup_,$(SWITCH_POWERUPS)) $(SWITCH_CORNERS) \
+  $(foreach corner,$(SWITCH_POWERUP_CORNERS),$(addprefix $(corner)_powerup_,$(SWITCH_POWERUPS)))
+
+# the simulator's own report lines, named for the checker
+define switch_report_lines
+printf '%s\n' \
+  'annotation=^\[sdf\] .*: cells (?P<matched>\d+)/(?P<cells>\d+) matched \((?P<absent>\d+) not found, (?P<mismatched>\d+) CELLTYPE mismatch\); IOPATH (?P<paths>\d+) \((?P<paths_applied>\d+) applied\); INTERCONNECT/PORT (?P<wires>\d+) \((?P<wires_applied>\d+) applied, (?P<unresolved>\d+) unresolved\); TIMINGCHECK (?P<checks>\d+) \((?P<checks_applied>\d+) applied\);.* parse errors (?P<parse_errors>\d+);.* coverage: \d+ of \d+ annotatable instances fully annotated \((?P<partial>\d+) partial, (?P<bare>\d+) not, \d+ path rows at default\)$$' \
+  'unapplied=^poppy: warning: \S+\.sdf: (?P<count>\d+) entries were not applied$$' \
+  'checks=^\[tchk\] timing checks \(report-only, unit (?P<unit>\w+)\): (?P<count>\d+) violation\(s\) on \d+ instance\(s\)$$' \
+  'stop=^FATAL: (?P<where>.*)$$' \
+  'stop_time=^\s+Time: \d+\s+Scope: \S+$$' \
+  > $(SWITCH_DIR)/report_lines.txt
+endef
 
 # one simulation, its exit status and wall time kept in its log for the checker
 define switch_run
-start=$$(date +%s); { $(2); echo "simulator exit $$?"; } > $(SWITCH_DIR)/$(1).log 2>&1; \
+start=$$(date +%s); { timeout $(SWITCH_TIMEOUT) $(2); echo "simulator exit $$?"; } > $(SWITCH_DIR)/$(1).log 2>&1; \
   echo "wall seconds $$(( $$(date +%s) - start ))" >> $(SWITCH_DIR)/$(1).log
 
 endef
@@ -155,20 +177,27 @@ define switch_corner
 THREADS=$(SWITCH_THREADS) LIB_FILES="$(SWITCH_LIBS_$(1))" ODB_FILE=$(FINAL_ODB) SDC_FILE=constraints/func_a.sdc \
   RC_RULES_FILE=$(SWITCH_PLATFORM)/rcx_patterns.rules SPEF_FILE=$(SWITCH_DIR)/$(1).spef SDF_FILE=$(SWITCH_DIR)/$(1).sdf \
   $(LAYOUT_TOOL) -exit flow/write_sdf.tcl > $(SWITCH_DIR)/$(1)_sdf.log 2>&1 || { tail -20 $(SWITCH_DIR)/$(1)_sdf.log; exit 1; }
-$(call switch_run,$(1),$(SWITCH_SIM) -f tests/kit_models_timed.f -DNETLIST $(SWITCH_DIR)/routed.v \
-  -sdf $(SWITCH_DELAYS_$(1)):switch_sim_tb.dut=$(SWITCH_DIR)/$(1).sdf -sdf_port_wires -tchk_report $(SWITCH_DIR)/$(1)_tchk.txt)
+$(call switch_run,$(1),$(SWITCH_SIM) $(call switch_timed,$(1),$(1)))
+$(if $(filter $(1),$(SWITCH_POWERUP_CORNERS)),$(foreach run,$(SWITCH_POWERUPS),$(call switch_run,$(1)_powerup_$(run), \
+  $(SWITCH_SIM) $(call switch_powerup,$(run)) $(call switch_timed,$(1),$(1)_powerup_$(run)))))
 endef
 
 define switch_sim_command
 test -f $(FINAL_ODB)
 mkdir -p $(SWITCH_DIR)
-rm -f $(SWITCH_DIR)/rtl.log $(foreach corner,$(SWITCH_CORNERS),$(addprefix $(SWITCH_DIR)/$(corner),.sdf .log _tchk.txt))
+rm -f $(SWITCH_DIR)/report_lines.txt $(foreach run,$(SWITCH_RUNS),$(SWITCH_DIR)/$(run).log $(SWITCH_DIR)/$(run)_tchk.txt) \
+  $(foreach corner,$(SWITCH_CORNERS),$(SWITCH_DIR)/$(corner).sdf)
+$(switch_report_lines)
 ODB_FILE=$(FINAL_ODB) NETLIST_FILE=$(SWITCH_DIR)/routed.v $(LAYOUT_TOOL) -exit flow/write_netlist.tcl \
   > $(SWITCH_DIR)/netlist.log 2>&1
 $(call switch_run,rtl,$(SWITCH_SIM) -f $(KIT_MODELS) $(RTL_FILES))
+$(foreach run,$(SWITCH_POWERUPS),$(call switch_run,rtl_powerup_$(run),$(SWITCH_SIM) $(call switch_powerup,$(run)) \
+  -f $(KIT_MODELS) $(RTL_FILES)))
 $(foreach corner,$(SWITCH_CORNERS),$(call switch_corner,$(corner)))
-python3 tests/switch_sim_check.py --dir $(SWITCH_DIR) --netlist $(SWITCH_DIR)/routed.v --plain rtl \
-  $(foreach corner,$(SWITCH_CORNERS),--timed $(corner):$(SWITCH_DELAYS_$(corner)))
+python3 tests/switch_sim_check.py --dir $(SWITCH_DIR) --netlist $(SWITCH_DIR)/routed.v \
+  --report-lines $(SWITCH_DIR)/report_lines.txt \
+  $(foreach run,$(filter rtl%,$(SWITCH_RUNS)),--plain $(run)) \
+  $(foreach run,$(filter-out rtl%,$(SWITCH_RUNS)),--timed $(run):$(SWITCH_DELAYS_$(firstword $(subst _, ,$(run)))))
 endef
 
 # four-state reset from unknown state, RTL and routed netlist without delays
@@ -184,6 +213,33 @@ ODB_FILE=$(FINAL_ODB) NETLIST_FILE=$(RESET_X_DIR)/routed.v $(LAYOUT_TOOL) -exit 
   > $(RESET_X_DIR)/netlist.log 2>&1
 $(RESET_X_SIM) $(RTL_FILES)
 $(RESET_X_SIM) -nospecify $(RESET_X_DIR)/routed.v
+endef
+
+# hand-off views of a routed database
+# Every timing model is written in a session of its own, so that no other
+# corner's delays reach it. The first mode of a corner extracts the
+# parasitics and the others read its SPEF back.
+VIEWS_THREADS ?= 4
+
+define views_session
+start=$$(date +%s%N); $(2) > $(VIEWS_WORK)/$(1).log 2>&1 || { tail -20 $(VIEWS_WORK)/$(1).log; exit 1; }; \
+  echo "$(1) $$(( ($$(date +%s%N) - start) / 1000000 )) ms" >> $(VIEWS_WORK)/times.txt
+
+endef
+
+define views_model
+$(call views_session,$(1)_$(2),LIB_FILES="$(VIEWS_LIBS_$(1))" ODB_FILE=$(VIEWS_ODB) MODE_SDC=$(VIEWS_WORK)/$(2).sdc \
+  EXTRACT=$(if $(filter $(2),$(firstword $(VIEWS_MODES))),1,0) RC_RULES_FILE=$(PLATFORM_DIR)/rcx_patterns.rules \
+  SPEF_FILE=$(VIEWS_DIR)/boarfish_$(1).spef LIBRARY_NAME=boarfish_$(2)_$(1) MODEL_FILE=$(VIEWS_DIR)/boarfish_$(2)_$(1).lib \
+  $(LAYOUT_TOOL) -threads $(VIEWS_THREADS) -exit $(PROJECT_ROOT)/flow/write_timing_views.tcl)
+endef
+
+define views_command
+$(call views_session,abstract,ODB_FILE=$(VIEWS_ODB) LEF_FILE=$(VIEWS_DIR)/boarfish.lef NETLIST_FILE=$(VIEWS_DIR)/boarfish.v \
+  $(LAYOUT_TOOL) -exit $(PROJECT_ROOT)/flow/write_views.tcl)
+$(call views_session,netlist,ODB_FILE=$(VIEWS_ODB) NETLIST_FILE=$(VIEWS_DIR)/boarfish_sim.v \
+  $(LAYOUT_TOOL) -exit $(PROJECT_ROOT)/flow/write_netlist.tcl)
+$(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),$(call views_model,$(corner),$(mode))))
 endef
 
 endif
