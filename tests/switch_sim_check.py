@@ -4,44 +4,71 @@ import os
 import re
 import sys
 
-INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", re.M)
-SDF_SUMMARY = {
-    "cells": re.compile(r"cells (\d+)/(\d+) matched \((\d+) not found, (\d+) CELLTYPE mismatch\)"),
-    "iopath": re.compile(r"IOPATH (\d+) \((\d+) applied\)"),
-    "interconnect": re.compile(r"INTERCONNECT/PORT (\d+) \((\d+) applied, (\d+) unresolved\)"),
-    "checks": re.compile(r"TIMINGCHECK (\d+) \((\d+) applied\)"),
-    "parse": re.compile(r"parse errors (\d+)"),
-    "coverage": re.compile(r"coverage: (\d+) of (\d+) annotatable instances fully annotated "
-                           r"\((\d+) partial, (\d+) not, (\d+) path rows at default\)"),
-}
-BENCH = {
-    "phases": re.compile(r"core clock root: (\d+) high phases, shortest ([\d.]+) ns; (\d+) low phases, shortest ([\d.]+) ns"),
-    "frames": re.compile(r"tx pins: (\d+) drive frames for (\d+) measurement frames, (\d+) matching, "
-                        r"setup ([\d.]+) ns, hold ([\d.]+) ns"),
-    "limit": re.compile(r"shortest phase allowed ([\d.]+) ns"),
-    "release": re.compile(r"rst_n released at ([\d.]+) ns"),
-    "simulated": re.compile(r"simulated ([\d.]+) us"),
-    "exit": re.compile(r"^simulator exit (\d+)$", re.M),
-    "wall": re.compile(r"^wall seconds (\d+)$", re.M),
-    "checks": re.compile(r"\[tchk\] timing checks \(report-only, unit (\w+)\): (\d+) violation"),
-}
-TCHK_HEADER = ["t", "instance", "cell", "check", "t_ref", "t_event", "limit", "short_by"]
+REF_A_PERIOD = 7.692
+REF_B_PERIOD = 8.518
+PHASE_LIMIT = 3.4
+PATH_ALLOWANCE = 3.5
+TX_SETUP = 6.0
+TX_HOLD = 1.5
+SWITCH_LIMIT = 3 * (REF_A_PERIOD + REF_B_PERIOD) + PATH_ALLOWANCE
+PERIODS = {"ref_a": REF_A_PERIOD, "ref_b": REF_B_PERIOD}
+
+# good and short measurement frames each scenario sends
+FRAMES = {"switch": (4, 1), "powerup": (2, 0)}
+POWERUP_RUN = re.compile(r"^(\w+?)_powerup_([ab])_(low|high)$")
 SCOPE = "switch_sim_tb.dut."
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", re.M)
+
+NUMBER = r"-?\d+(?:\.\d+)?"
+BENCH_LINES = {
+    "run": r"run (?P<scenario>switch|powerup) strap (?P<strap>[01]) static (?P<static>none|[01]|[01] both), "
+           r"offsets ref_a {0} ref_b {0} rx_clk {0} ring_clk {0} ns",
+    "limit": r"shortest phase allowed (?P<limit>{0}) ns",
+    "flipped": r"expected drive word \d+ flipped",
+    "forced": r"root forced (?:low|unknown) for 1 ns at {0} ns",
+    "pins": r"tx and ring pins forced from {0} ns",
+    "stopped": r"ref_b stopped at {0} ns for {0} ns",
+    "release": r"rst_n released at (?P<release>{0}) ns",
+    "frame": r"frame (?P<frame>\d+) sent at {0} ns, (?P<words>\d+) words",
+    "switch": r"switch (?P<number>\d+) from (?P<old>ref_[ab]) to (?P<new>ref_[ab]) at {0} ns, [\w ]+, "
+              r"(?P<sent>\d+) frames sent, (?P<answered>\d+) answered(?P<drive>, drive frame in flight)?",
+    "drive": r"drive frame (?P<drive>\d+) matches at {0} ns",
+    "start": r"result start on (?P<reference>ref_[ab]) (?P<took>{0}) ns",
+    "took": r"result switch (?P<number>\d+) (?P<old>ref_[ab]) to (?P<new>ref_[ab]) (?P<took>{0}) ns",
+    "root": r"result root (?P<high_phases>\d+) high phases, shortest (?P<high>{0}) ns; "
+            r"(?P<low_phases>\d+) low phases, shortest (?P<low>{0}) ns",
+    "frames": r"result frames (?P<sent>\d+) sent, (?P<short>\d+) short, (?P<drives>\d+) drive frames, "
+              r"(?P<matching>\d+) matching",
+    "tx": r"result tx setup (?P<setup>{0}) ns, hold (?P<hold>{0}) ns",
+    "simulated": r"simulated (?P<simulated>{0}) us",
+    "pass": r"SWITCH PASS",
+    "fail": r"SWITCH FAIL .*",
+    "exit": r"simulator exit (?P<exit>\d+)",
+    "wall": r"wall seconds (?P<wall>\d+)",
+}
+ONCE = ("run", "limit", "release", "start", "root", "frames", "tx", "simulated", "exit", "wall")
+TIMED_ONCE = ("annotation", "checks")
+TIMEOUT_EXIT = 124
 
 
 class Miss(Exception):
     pass
 
 
-def unescape(name):
-    return re.sub(r"\\(.)", r"\1", name)
-
-
-def split_pin(reference):
-    parts = re.split(r"(?<!\\)/", reference)
-    if len(parts) == 1:
-        return None, reference
-    return unescape("/".join(parts[:-1])), parts[-1]
+def compile_lines(report_lines):
+    patterns = {kind: re.compile(text.format(NUMBER)) for kind, text in BENCH_LINES.items()}
+    with open(report_lines) as source:
+        for line in source:
+            if not line.strip():
+                continue
+            kind, separator, text = line.rstrip("\n").partition("=")
+            if not separator or kind in patterns:
+                raise Miss("bad report line description: %s" % line.strip())
+            patterns[kind] = re.compile(text)
+    for kind in TIMED_ONCE + ("unapplied", "stop", "stop_time"):
+        if kind not in patterns:
+            raise Miss("no description of the simulator's %s line" % kind)
+    return patterns
 
 
 def read_netlist(path):
@@ -57,35 +84,61 @@ def read_netlist(path):
     return instances
 
 
-def search(pattern, text, what):
-    found = pattern.search(text)
-    if not found:
-        raise Miss("no %s line" % what)
-    return found.groups()
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def split_pin(reference):
+    parts = re.split(r"(?<!\\)/", reference)
+    if len(parts) == 1:
+        return None, reference
+    return unescape("/".join(parts[:-1])), parts[-1]
+
+
+# every line of a log must be one that the testbench or the simulator is known to print
+def parse_log(path, patterns):
+    with open(path) as source:
+        lines = source.read().splitlines()
+    found = {kind: [] for kind in patterns}
+    unparsed = []
+    for line in lines:
+        for kind, pattern in patterns.items():
+            match = pattern.fullmatch(line) if kind in BENCH_LINES else pattern.search(line)
+            if match:
+                found[kind].append(dict(match.groupdict(), line=line))
+                break
+        else:
+            unparsed.append(line)
+    return found, unparsed
+
+
+def only(found, kind):
+    if not found[kind]:
+        raise Miss("no %s line, the log is cut short" % kind)
+    if len(found[kind]) > 1:
+        raise Miss("%d %s lines" % (len(found[kind]), kind))
+    return found[kind][0]
 
 
 # annotation must be complete apart from entries on cells that the netlist leaves out
-def check_annotation(log, sdf_path, instances):
-    lines = [line for line in log.splitlines() if line.startswith("[sdf]")]
-    if len(lines) != 1:
-        raise Miss("%d annotation summaries in the log" % len(lines))
-    summary = lines[0]
-    matched, cells, not_found, mismatched = map(int, search(SDF_SUMMARY["cells"], summary, "cells"))
-    paths, paths_applied = map(int, search(SDF_SUMMARY["iopath"], summary, "IOPATH"))
-    wires, wires_applied, unresolved = map(int, search(SDF_SUMMARY["interconnect"], summary, "INTERCONNECT"))
-    checks, checks_applied = map(int, search(SDF_SUMMARY["checks"], summary, "TIMINGCHECK"))
-    parse_errors = int(search(SDF_SUMMARY["parse"], summary, "parse errors")[0])
-    _, _, partial, bare, _ = map(int, search(SDF_SUMMARY["coverage"], summary, "coverage"))
-    if matched != cells or not_found or mismatched:
-        raise Miss("SDF cells: %d of %d matched, %d not found, %d of another type" % (matched, cells, not_found, mismatched))
-    if paths_applied != paths or checks_applied != checks or parse_errors:
-        raise Miss("SDF paths %d of %d, checks %d of %d, %d parse errors" % (paths_applied, paths, checks_applied, checks,
-                                                                            parse_errors))
-    if wires_applied + unresolved != wires:
-        raise Miss("SDF wires: %d applied and %d unresolved of %d" % (wires_applied, unresolved, wires))
+def check_annotation(found, sdf_path, instances):
+    summary = {key: int(value) for key, value in only(found, "annotation").items() if key != "line"}
+    if summary["matched"] != summary["cells"] or summary["absent"] or summary["mismatched"]:
+        raise Miss("SDF cells: %(matched)d of %(cells)d matched, %(absent)d not found, %(mismatched)d of another type"
+                   % summary)
+    if summary["paths_applied"] != summary["paths"] or summary["checks_applied"] != summary["checks"] \
+            or summary["parse_errors"]:
+        raise Miss("SDF paths %(paths_applied)d of %(paths)d, checks %(checks_applied)d of %(checks)d, "
+                   "%(parse_errors)d parse errors" % summary)
+    if summary["wires_applied"] + summary["unresolved"] != summary["wires"]:
+        raise Miss("SDF wires: %(wires_applied)d applied and %(unresolved)d unresolved of %(wires)d" % summary)
     macros = sum(1 for master in instances.values() if master.startswith("RM_IHPSG13_"))
-    if bare or partial > macros:
-        raise Miss("%d instances without delays and %d partly annotated (%d SRAMs)" % (bare, partial, macros))
+    if summary["bare"] or summary["partial"] > macros:
+        raise Miss("%d instances without delays and %d partly annotated (%d SRAMs)" % (summary["bare"],
+                                                                                       summary["partial"], macros))
+    unapplied = sum(int(item["count"]) for item in found["unapplied"])
+    if unapplied != summary["unresolved"]:
+        raise Miss("%d SDF entries not applied, %d wires unresolved" % (unapplied, summary["unresolved"]))
 
     absent = 0
     with open(sdf_path) as source:
@@ -96,9 +149,11 @@ def check_annotation(log, sdf_path, instances):
             ends = [split_pin(field)[0] for field in fields[1:3]]
             if any(end is not None and end not in instances for end in ends):
                 absent += 1
-    if unresolved != absent:
-        raise Miss("%d wires unresolved, %d of them lead to cells left out of the netlist" % (unresolved, absent))
-    return "%d cells, %d paths, %d checks, %d wires (%d to left-out cells)" % (cells, paths, checks, wires, absent)
+    if summary["unresolved"] != absent:
+        raise Miss("%d wires unresolved, %d of them lead to cells left out of the netlist" % (summary["unresolved"],
+                                                                                            absent))
+    return "%(cells)d cells, %(paths)d paths, %(checks)d checks, %(wires)d wires" % summary + \
+        " (%d to left-out cells)" % absent
 
 
 # violations after the release are misses, except at the first stage of a
@@ -107,15 +162,21 @@ def check_annotation(log, sdf_path, instances):
 def check_violations(report_path, release_ns):
     with open(report_path) as source:
         rows = [line.rstrip("\n").split("\t") for line in source if line.strip()]
-    if not rows or rows[0] != TCHK_HEADER:
+    if not rows:
+        raise Miss("timing check report %s is empty" % report_path)
+    header = rows[0]
+    try:
+        columns = {name: header.index(name) for name in ("instance", "check", "t_event", "short_by")}
+    except ValueError:
         raise Miss("timing check report %s has no header" % report_path)
     counts = {"reset": 0, "synchronizer": 0, "lockup": 0}
     misses = []
     for row in rows[1:]:
-        if len(row) != len(TCHK_HEADER) or not row[1].startswith(SCOPE) or not row[3].startswith("$"):
+        if len(row) != len(header) or not row[columns["instance"]].startswith(SCOPE) \
+                or not row[columns["check"]].startswith("$") or not row[columns["t_event"]].isdigit():
             raise Miss("unparsed timing check row: %s" % "\t".join(row))
-        name = row[1][len(SCOPE):]
-        event_ns = int(row[5]) / 1000.0
+        name = row[columns["instance"]][len(SCOPE):]
+        event_ns = int(row[columns["t_event"]]) / 1000.0
         if event_ns < release_ns:
             counts["reset"] += 1
         elif re.search(r"\.stage_1\b", name):
@@ -123,49 +184,175 @@ def check_violations(report_path, release_ns):
         elif name.startswith("scan_lockup_"):
             counts["lockup"] += 1
         else:
-            misses.append("%s on %s at %.3f ns, short by %s ps" % (row[3], name, event_ns, row[7]))
+            misses.append("%s on %s at %.3f ns, short by %s ps" % (row[columns["check"]], name, event_ns,
+                                                                   row[columns["short_by"]]))
     return len(rows) - 1, counts, misses
 
 
-def check_run(directory, name, column, instances):
-    with open(os.path.join(directory, name + ".log")) as source:
-        log = source.read()
-    result = {"name": name, "delays": column or "none", "misses": []}
-    exit_code = int(search(BENCH["exit"], log, "simulator exit")[0])
-    result["wall"] = int(search(BENCH["wall"], log, "wall time")[0])
-    limit = float(search(BENCH["limit"], log, "phase limit")[0])
-    _, high, _, low = search(BENCH["phases"], log, "clock phase")
-    frames, expected, matching, setup, hold = search(BENCH["frames"], log, "drive frame")
-    release = float(search(BENCH["release"], log, "reset release")[0])
-    result["simulated"] = float(search(BENCH["simulated"], log, "simulated time")[0])
-    result.update(limit=limit, high=float(high), low=float(low),
-                  frames="%s/%s/%s" % (matching, frames, expected), setup=float(setup), hold=float(hold))
-    for line in log.splitlines():
-        if line.startswith("SWITCH FAIL"):
-            result["misses"].append(line)
-    if exit_code != 0 or "SWITCH PASS" not in log:
-        result["misses"].append("the testbench did not pass (simulator exit %d)" % exit_code)
+def expected_run(name):
+    match = POWERUP_RUN.match(name)
+    if match:
+        return match.group(1), "powerup", "ab".index(match.group(2)), "0" if match.group(3) == "low" else "1"
+    return name, "switch", 0, "none"
 
-    result["violations"] = "-"
+
+def judge_bench(result, found, unparsed):
+    misses = result["misses"]
+    exit_code = int(only(found, "exit")["exit"])
+    result["wall"] = int(only(found, "wall")["wall"])
+    if exit_code == TIMEOUT_EXIT:
+        raise Miss("the simulation ran out of time after %d s" % result["wall"])
+    if exit_code != 0 and not found["simulated"]:
+        raise Miss("the simulator exited with %d before the end of the run" % exit_code)
+    if exit_code != 0:
+        misses.append("the simulator exited with %d" % exit_code)
+    for kind in ONCE:
+        only(found, kind)
+    result["simulated"] = float(found["simulated"][0]["simulated"])
+
+    corner, scenario, strap, static = expected_run(result["name"])
+    run = only(found, "run")
+    if (run["scenario"], int(run["strap"]), run["static"]) != (scenario, strap, static):
+        misses.append("the log is of a %s run, strap %s, static %s" % (run["scenario"], run["strap"], run["static"]))
+    result.update(scenario=scenario, strap=strap, static=static)
+    if len(found["pass"]) != 1 or found["fail"]:
+        misses.append("the testbench did not pass")
+    for item in found["stop"]:
+        misses.append("the simulator stopped the run: %s" % item["where"])
+    for line in unparsed[:10]:
+        misses.append("unparsed line: %s" % line)
+    if len(unparsed) > 10:
+        misses.append("%d more unparsed lines" % (len(unparsed) - 10))
+    if any(found[kind] for kind in ("flipped", "forced", "stopped", "pins")):
+        misses.append("the run was given a bad input")
+
+    # phases at the root, judged here against the specification's figure
+    limit = float(only(found, "limit")["limit"])
+    root = only(found, "root")
+    result.update(high=float(root["high"]), low=float(root["low"]))
+    if limit < PHASE_LIMIT:
+        misses.append("the testbench judged phases against %.3f ns" % limit)
+    if int(root["high_phases"]) == 0 or int(root["low_phases"]) == 0:
+        misses.append("no phase measured at the root")
+    for level in ("high", "low"):
+        if result[level] < PHASE_LIMIT:
+            misses.append("shortest %s phase %.3f ns, under %.3f ns" % (level, result[level], PHASE_LIMIT))
+
+    # measurement frames against drive frames
+    words = [int(item["words"]) for item in found["frame"]]
+    good = sum(1 for count in words if count == 18)
+    short = sum(1 for count in words if count < 18)
+    matched = len(found["drive"])
+    frames = only(found, "frames")
+    sent, summary_short, drives, matching = (int(frames[key]) for key in ("sent", "short", "drives", "matching"))
+    if (sent, summary_short, matching) != (len(words), short, matched):
+        misses.append("the frame summary does not agree with the frame and drive frame lines")
+    if (good, short) != FRAMES[scenario]:
+        misses.append("%d good and %d short frames sent, the run needs %d and %d" % ((good, short) +
+                                                                                    FRAMES[scenario]))
+    if any(count > 18 for count in words):
+        misses.append("a measurement frame longer than 18 words")
+    if [int(item["drive"]) for item in found["drive"]] != list(range(matched)):
+        misses.append("drive frames matched out of order")
+    if matched != good or drives != good:
+        misses.append("%d drive frames, %d matching, for %d good frames" % (drives, matched, good))
+    abandoned = short if drives == good else 0
+    result.update(sent=len(words), matched=matched, abandoned=abandoned)
+
+    # start from power-up and the switches
+    reference = "ref_b" if strap else "ref_a"
+    start = only(found, "start")
+    result["start"] = float(start["took"])
+    start_limit = 4 * PERIODS[reference] + PATH_ALLOWANCE
+    if start["reference"] != reference:
+        misses.append("the start was judged on %s" % start["reference"])
+    if not 0.0 <= result["start"] <= start_limit:
+        misses.append("start %.3f ns, limit %.3f ns" % (result["start"], start_limit))
+    plan = [("ref_a", "ref_b"), ("ref_b", "ref_a")] if scenario == "switch" else []
+    events = [(item["old"], item["new"]) for item in found["switch"]]
+    took = [(item["old"], item["new"]) for item in found["took"]]
+    if events != plan or took != plan:
+        misses.append("switches made %s and judged %s, the run needs %s" % (events, took, plan))
+    for item in found["switch"]:
+        if int(item["sent"]) <= int(item["answered"]) and not item["drive"]:
+            misses.append("no update in flight at switch %s" % item["number"])
+    result["switches"] = [float(item["took"]) for item in found["took"]]
+    for index, value in enumerate(result["switches"]):
+        if not 0.0 <= value <= SWITCH_LIMIT:
+            misses.append("switch %d took %.3f ns, limit %.3f ns" % (index + 1, value, SWITCH_LIMIT))
+
+    tx = only(found, "tx")
+    result.update(setup=float(tx["setup"]), hold=float(tx["hold"]))
+    if result["setup"] < TX_SETUP or result["hold"] < TX_HOLD:
+        misses.append("tx setup %.3f ns and hold %.3f ns" % (result["setup"], result["hold"]))
+    for item in found["fail"][:6]:
+        misses.append("testbench: %s" % item["line"])
+
+
+def check_run(directory, name, column, patterns, instances):
+    found, unparsed = parse_log(os.path.join(directory, name + ".log"), patterns)
+    result = {"name": name, "delays": column or "none", "misses": [], "violations": "-"}
+    judge_bench(result, found, unparsed)
+    release = float(only(found, "release")["release"])
     if column:
-        sdf_path = os.path.join(directory, name + ".sdf")
-        result["annotation"] = check_annotation(log, sdf_path, instances)
+        for kind in TIMED_ONCE:
+            only(found, kind)
+        corner = expected_run(name)[0]
+        result["annotation"] = check_annotation(found, os.path.join(directory, corner + ".sdf"), instances)
         total, counts, misses = check_violations(os.path.join(directory, name + "_tchk.txt"), release)
-        summary = BENCH["checks"].search(log)
-        if summary and (summary.group(1) != "1ps" or int(summary.group(2)) != total):
-            raise Miss("the log counts %s violations in %s, the report %d" % (summary.group(2), summary.group(1), total))
-        if not summary and total:
-            raise Miss("the log has no timing check summary")
+        summary = found["checks"][0]
+        if summary["unit"] != "1ps" or int(summary["count"]) != total:
+            raise Miss("the log counts %s violations in %s, the report %d" % (summary["count"], summary["unit"], total))
         result["violations"] = "%d (%d in reset, %d first stage, %d lockup)" % (
             total, counts["reset"], counts["synchronizer"], counts["lockup"])
         result["misses"].extend("timing check: " + miss for miss in misses)
+    elif found["annotation"] or found["checks"]:
+        raise Miss("a run without delays reports annotation or timing checks")
     return result
+
+
+def number(value, digits=3):
+    return "-" if value is None or not 0 <= value < 1.0e6 else "%.*f" % (digits, value)
+
+
+def print_tables(results):
+    switch = [result for result in results if result["scenario"] == "switch"]
+    powerup = [result for result in results if result["scenario"] == "powerup"]
+    print("Switch runs: shortest phases at the core root, measurement frames sent, answered by a matching drive")
+    print("frame and abandoned at the frame check, the start from power-up and each switch from the ref_sel")
+    print("change to the first root edge of the new reference (ns)")
+    print("%-6s %-6s %7s %7s %5s %7s %9s %7s %7s %7s %7s %7s %8s %5s" % (
+        "run", "delays", "high", "low", "sent", "matched", "abandoned", "start", "A to B", "B to A", "setup", "hold",
+        "sim (us)", "wall"))
+    for result in switch:
+        moves = result["switches"] + [-1.0] * (2 - len(result["switches"]))
+        print("%-6s %-6s %7s %7s %5d %7d %9d %7s %7s %7s %7s %7s %8.1f %4ds" % (
+            result["name"], result["delays"], number(result["high"]), number(result["low"]), result["sent"],
+            result["matched"], result["abandoned"], number(result["start"]), number(moves[0]), number(moves[1]),
+            number(result["setup"]), number(result["hold"]), result["simulated"], result["wall"]))
+    if powerup:
+        print()
+        print("Power-up runs: the selected reference runs, the other is static from time 0 (ns)")
+        print("%-20s %-6s %-6s %-7s %7s %7s %5s %7s %7s %7s %8s %5s" % (
+            "run", "delays", "strap", "static", "high", "low", "sent", "matched", "start", "setup", "sim (us)",
+            "wall"))
+        for result in powerup:
+            print("%-20s %-6s %-6s %-7s %7s %7s %5d %7d %7s %7s %8.1f %4ds" % (
+                result["name"], result["delays"], "ref_b" if result["strap"] else "ref_a",
+                "high" if result["static"] == "1" else "low", number(result["high"]), number(result["low"]),
+                result["sent"], result["matched"], number(result["start"]), number(result["setup"]),
+                result["simulated"], result["wall"]))
+    print()
+    for result in results:
+        if "annotation" in result:
+            print("%s: %s; timing checks %s" % (result["name"], result["annotation"], result["violations"]))
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--report-lines", required=True, help="NAME=REGEX lines of the simulator's own reports")
     parser.add_argument("--plain", action="append", default=[], help="run without delays")
     parser.add_argument("--timed", action="append", default=[], help="NAME:min or NAME:max")
     arguments = parser.parse_args()
@@ -179,39 +366,34 @@ def main():
     if not arguments.timed:
         parser.error("no run with delays given")
 
-    failed = False
     try:
+        patterns = compile_lines(arguments.report_lines)
         instances = read_netlist(arguments.netlist)
-    except (OSError, Miss) as error:
+    except (OSError, re.error, Miss) as error:
         print("switch check: %s" % error)
+        print("SWITCH SIMULATION FAILED")
         return 1
 
-    print("frames: matching, sent back, measurement frames; setup and hold of the tx pins against rising tx_clk")
-    print("%-6s %-6s %6s %9s %9s %7s %7s %7s %8s %5s  %s" % ("run", "delays", "limit", "high (ns)", "low (ns)",
-                                                              "frames", "setup", "hold", "sim (us)", "wall",
-                                                              "timing checks"))
+    failed = False
     results = []
     for name, column in runs:
         try:
-            result = check_run(arguments.dir, name, column, instances)
-        except (OSError, ValueError, Miss) as error:
-            print("%-6s cannot be judged: %s" % (name, error))
+            result = check_run(arguments.dir, name, column, patterns, instances)
+        except (OSError, ValueError, KeyError, Miss) as error:
+            print("%s cannot be judged: %s" % (name, error))
             failed = True
             continue
         results.append(result)
-        print("%-6s %-6s %6.3f %9.3f %9.3f %7s %7.3f %7.3f %8.1f %4ds  %s" % (
-            name, result["delays"], result["limit"], result["high"], result["low"], result["frames"], result["setup"],
-            result["hold"], result["simulated"], result["wall"], result["violations"]))
+    print_tables(results)
     for result in results:
-        if "annotation" in result:
-            print("%s annotation: %s" % (result["name"], result["annotation"]))
         for miss in result["misses"][:12]:
             print("%s miss: %s" % (result["name"], miss))
         if len(result["misses"]) > 12:
             print("%s miss: %d more" % (result["name"], len(result["misses"]) - 12))
         failed = failed or bool(result["misses"])
-    corners = ", ".join(item.partition(":")[0] for item in arguments.timed)
-    print("SWITCH SIMULATION %s (delays at %s)" % ("FAILED" if failed else "PASSED", corners))
+    corners = sorted({expected_run(item.partition(":")[0])[0] for item in arguments.timed})
+    print("SWITCH SIMULATION %s (%d runs, delays at %s)" % ("FAILED" if failed else "PASSED", len(runs),
+                                                           ", ".join(corners)))
     return 1 if failed else 0
 
 
