@@ -5,7 +5,7 @@ PLACED_DEF ?= build/flow/results/ihp-sg13g2/boarfish/base/3_place.def
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: lint test synth equiv equiv-route scan-flush reset-x switch-sim layout own-checks floorplan-report layer-check clock-report early signoff clean clean-synth FORCE
+.PHONY: lint test synth equiv equiv-route scan-flush reset-x switch-sim layout views pin-order own-checks floorplan-report layer-check clock-report early signoff clean clean-synth FORCE
 
 # A stage is rebuilt when the content of its inputs changes. Each stamp holds
 # the hashes of those inputs and is rewritten only when they differ, so its
@@ -59,6 +59,16 @@ switch-sim:
 # the chip from the sources: netlist, routed layout, GDS with seal ring and fill
 layout: build/synth/boarfish.v
 	$(MAKE) -f flow/flow.mk FLOW_THREADS=8 final gds
+
+# hand-off views of the routed chip, built with it unless VIEWS_ODB names
+# another routed database
+views: $(if $(VIEWS_ODB),,layout)
+	$(MAKE) -f flow/flow.mk views
+
+# pin order tables of the integration notes, from the routed layout
+PIN_ORDER_DEF ?= $(FLOW_RESULTS)/6_final.def
+pin-order: $(PIN_ORDER_DEF)
+	python3 flow/pin_order.py --def $(PIN_ORDER_DEF) --lef $(LAYOUT_LEFS) --output doc/pin_order.rst
 
 # the project's own checks of what the sign-off command does not measure
 own-checks: floorplan-report layer-check clock-report scan-flush reset-x switch-sim

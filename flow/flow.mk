@@ -99,10 +99,19 @@ check: $(FLOW_RESULTS)/3_place.def
 layer-check: $(FLOW_RESULTS)/6_final.def
 	python3 $(PROJECT_ROOT)/flow/check_layers.py --def $< --lef $(LAYOUT_LEFS)
 
-# openroad's offscreen save_image wrote no file here, so the picture is drawn by KLayout
-picture: $(FLOW_RESULTS)/3_place.def
-	PICTURE_DEF=$< PICTURE_PNG=$(FLOW_WORK)/place.png PICTURE_SIZE=600 LEF_FILES="$(LAYOUT_LEFS)" \
-	  $(PYTHON_EXE) $(PROJECT_ROOT)/flow/picture.py
+# units and data flow of the routed layout for the README, and the core
+# clock tree; openroad's offscreen save_image wrote no file here, so KLayout draws
+PICTURE_DEF ?= $(FLOW_RESULTS)/6_final.def
+PICTURE_PNG ?= $(PROJECT_ROOT)/doc/layout.png
+picture: $(PICTURE_DEF)
+	$(or $(PYTHON_EXE),python3) $(PROJECT_ROOT)/flow/picture.py --def $< --lef $(LAYOUT_LEFS) \
+	  --out $(PICTURE_PNG) --width 600
+
+.PHONY: tree-picture
+TREE_PICTURE_PNG ?= $(PROJECT_ROOT)/runs/clock-tree.png
+tree-picture: $(PICTURE_DEF)
+	$(or $(PYTHON_EXE),python3) $(PROJECT_ROOT)/flow/tree_picture.py --def $< --lef $(LAYOUT_LEFS) \
+	  --out $(TREE_PICTURE_PNG) --width 800
 
 clean:
 	rm -rf $(FLOW_WORK)
@@ -168,19 +177,30 @@ clock-report:
 	  --platform $(PLATFORM_DIR) --constraints $(PROJECT_ROOT)/constraints \
 	  --work $(FLOW_WORK)/clocks --jobs 3 --threads 4 --pending $(PROJECT_ROOT)/signoff/pending
 
-# hand-off views: netlist, abstract, constraints, and parasitics and a
-# timing model at each corner, one session a corner so that no corner's
-# delays reach another's model
-VIEWS_DIR = $(FLOW_WORK)/views
-views: $(FLOW_RESULTS)/6_final.odb $(FILLED_GDS)
-	mkdir -p $(VIEWS_DIR)
-	for corner in slow typ fast; do \
-	  case $$corner in slow) libs="$(SLOW_LIB_FILES)";; typ) libs="$(TYP_LIB_FILES)";; fast) libs="$(FAST_LIB_FILES)";; esac; \
-	  LIB_FILES="$$libs" CORNER=$$corner ODB_FILE=$< VIEWS_DIR=$(VIEWS_DIR) \
-	  MODE_SDC=$(PROJECT_ROOT)/constraints/func_a.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/flow/write_views.tcl \
-	    > $(VIEWS_DIR)/$$corner.log 2>&1 || exit 1; \
+# hand-off views: GDS, abstract, netlists and the signed-off constraints,
+# and parasitics and a timing model at each corner for each functional mode
+VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(dir $(VIEWS_ODB))6_final_fill.gds
+VIEWS_CONSTRAINTS ?= $(PROJECT_ROOT)/constraints
+VIEWS_DIR ?= $(FLOW_WORK)/views
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_MODES = func_a func_b
+VIEWS_CORNERS = slow typ fast
+VIEWS_LIBS_slow = $(SLOW_LIB_FILES)
+VIEWS_LIBS_typ = $(TYP_LIB_FILES)
+VIEWS_LIBS_fast = $(FAST_LIB_FILES)
+
+views: $(VIEWS_ODB) $(VIEWS_GDS)
+	mkdir -p $(VIEWS_WORK)
+	rm -f $(VIEWS_DIR)/boarfish* $(VIEWS_WORK)/times.txt
+	for mode in $(TIMING_MODES); do \
+	  tclsh $(PROJECT_ROOT)/flow/views_sdc.tcl $(VIEWS_CONSTRAINTS)/$$mode.sdc $(VIEWS_DIR)/boarfish_$$mode.sdc || exit 1; \
 	done
-	cp $(FILLED_GDS) $(VIEWS_DIR)/boarfish.gds
+	for mode in $(VIEWS_MODES); do \
+	  tclsh $(PROJECT_ROOT)/flow/views_sdc.tcl $(VIEWS_CONSTRAINTS)/$$mode.sdc $(VIEWS_WORK)/$$mode.sdc set_driving_cell || exit 1; \
+	done
+	$(views_command)
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/boarfish.gds
+	cat $(VIEWS_WORK)/times.txt
 
 FORCE:
