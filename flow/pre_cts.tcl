@@ -37,7 +37,7 @@ if {$transmit_region eq "NULL"} {
   error "transmit branch: no transmit_group region"
 }
 set root_net [[[$block findInst u_controller.u_core_clock_mux.u_mux] findITerm X] getNet]
-set branch_net [odb::dbNet_create $block transmit_clock_branch]
+set branch_net [odb::dbNet_create $block transmit_clock]
 $branch_net setSigType CLOCK
 set branch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] transmit_clock_branch]
 [$branch findITerm A] connect $root_net
