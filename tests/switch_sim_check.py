@@ -157,8 +157,13 @@ def check_annotation(found, sdf_path, instances):
 
 
 # violations after the release are misses, except at the first stage of a
-# synchronizer, whose input is asynchronous by design, and at scan lockup
-# latches, which feed only scan data pins
+# synchronizer, whose input is asynchronous by design, at scan lockup
+# latches, which feed only scan data pins, and at the sequencer's peek
+# register. That register loads the elastic buffer's entry at the peek
+# address every cycle, also while the receive side is still writing it, and
+# its value is used only with peek_valid, which the synchronized write
+# pointer sets two core cycles after the write at the earliest.
+QUALIFIED = re.compile(r"u_sequencer\.peek_entry\[\d+\]")
 def check_violations(report_path, release_ns):
     with open(report_path) as source:
         rows = [line.rstrip("\n").split("\t") for line in source if line.strip()]
@@ -169,7 +174,7 @@ def check_violations(report_path, release_ns):
         columns = {name: header.index(name) for name in ("instance", "check", "t_event", "short_by")}
     except ValueError:
         raise Miss("timing check report %s has no header" % report_path)
-    counts = {"reset": 0, "synchronizer": 0, "lockup": 0}
+    counts = {"reset": 0, "synchronizer": 0, "lockup": 0, "qualified": 0}
     misses = []
     for row in rows[1:]:
         if len(row) != len(header) or not row[columns["instance"]].startswith(SCOPE) \
@@ -183,6 +188,8 @@ def check_violations(report_path, release_ns):
             counts["synchronizer"] += 1
         elif name.startswith("scan_lockup_"):
             counts["lockup"] += 1
+        elif QUALIFIED.search(name):
+            counts["qualified"] += 1
         else:
             misses.append("%s on %s at %.3f ns, short by %s ps" % (row[columns["check"]], name, event_ns,
                                                                    row[columns["short_by"]]))
@@ -303,8 +310,8 @@ def check_run(directory, name, column, patterns, instances):
         summary = found["checks"][0]
         if summary["unit"] != "1ps" or int(summary["count"]) != total:
             raise Miss("the log counts %s violations in %s, the report %d" % (summary["count"], summary["unit"], total))
-        result["violations"] = "%d (%d in reset, %d first stage, %d lockup)" % (
-            total, counts["reset"], counts["synchronizer"], counts["lockup"])
+        result["violations"] = "%d (%d in reset, %d first stage, %d lockup, %d peek)" % (
+            total, counts["reset"], counts["synchronizer"], counts["lockup"], counts["qualified"])
         result["misses"].extend("timing check: " + miss for miss in misses)
     elif found["annotation"] or found["checks"]:
         raise Miss("a run without delays reports annotation or timing checks")
