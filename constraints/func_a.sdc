@@ -20,7 +20,8 @@ set_case_analysis 0 [get_ports scan_en]
 # core clock at the scan mux output
 # The timer's check of clocks at registers does not see the switch's case
 # analysis and finds both references there. A combinational copy of the
-# selected reference at the root gives the core one clock.
+# selected reference at the root gives the core one clock. It is inverted,
+# because the conditioning stage inverts: the core rises with the pad's fall.
 create_generated_clock -name core_clk -combinational -invert -source [get_ports ref_a] \
     [get_pins -hierarchical *u_core_clock_mux.u_mux/X]
 set_clock_uncertainty -setup 0.231 [get_clocks core_clk]

@@ -28,7 +28,8 @@ set_output_delay -clock tx_clk -min -1.5 $tx_outputs
 # high, so their data is launched one core cycle before the next tx_clk
 # rising edge and never on the edge that coincides with one. The hold check
 # moves back by one core cycle to that real edge. The transmit framer's
-# assertion that the port registers change only in the tx phase covers it.
+# assertion assert_tx_phase_load (the port registers change only in the tx
+# phase) covers it in every testbench run.
 set_multicycle_path -hold -start 1 -from [get_clocks core_clk] -to $tx_outputs
 
 # configuration ring
@@ -44,8 +45,9 @@ set_output_delay -clock ring_clk -min 0.0 $ring_outputs
 # horizon banks
 # A horizon read holds its address for two cycles and the bank is idle in
 # the second, so the capture register samples the macro output two edges
-# after the access. The horizon bank's assertions on the idle cycle and on
-# the capture cycle cover this two-cycle path.
+# after the access. The horizon bank's assertions assert_idle_after_access
+# and assert_capture_second_cycle cover this two-cycle path in every
+# testbench run.
 set horizon_macros [get_cells -hierarchical -filter {ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist}]
 set horizon_capture [get_cells -hierarchical *u_bank.read_data*]
 set_multicycle_path -setup 2 -from $horizon_macros -to $horizon_capture

@@ -12,8 +12,9 @@ set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-# The tester holds rst_n high for the whole shift, as the specification's
-# test protocol states, so it carries no edge to time against scan_clk.
+# The tester holds rst_n high for the whole shift, as the Boarfish-LLRF
+# Integration notes state (section Test), so it carries no edge to time
+# against scan_clk.
 set_case_analysis 1 [get_ports rst_n]
 
 # The timer's check of clocks at registers does not see the case analysis
