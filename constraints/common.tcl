@@ -3,9 +3,12 @@
 # the delayed input follows, so the arc from the delayed input only ever
 # ends the high phase. The timer would take that arc for the rising edge
 # too and add the chain's delay to the insertion. With the arc disabled the
-# timer places the falling edge early by the chain's delay, which shortens
-# the high phase in its pulse-width checks. The routed switch simulation
-# with delays measures both phases at the core root at three corners.
+# timer places the falling edge early by the chain's delay: its high phase
+# is short and its low phase long by that much, and the switch's enable
+# registers, clocked on that edge, are timed early too. The library's
+# pulse-width limits are under 0.9 ns and the enables keep over 3 ns of
+# setup and hold. The routed switch simulation with delays measures both
+# phases at the core root at three corners and both board edge limits.
 set_disable_timing -from B -to Y [get_cells -hierarchical {*u_condition_a.u_nand *u_condition_b.u_nand}]
 
 # hold uncertainty, setup is set with each clock

@@ -23,7 +23,7 @@ set_case_analysis 0 [get_ports scan_en]
 # selected reference at the root gives the core one clock. It is inverted,
 # because the conditioning stage inverts: the core rises with the pad's fall.
 create_generated_clock -name core_clk -combinational -invert -source [get_ports ref_b] \
-    [get_pins -hierarchical *u_core_clock_mux.u_mux/X]
+    [get_pins -hierarchical *u_core_clock_mux.u_mux/Y]
 set_clock_uncertainty -setup 0.256 [get_clocks core_clk]
 
 source [file join [file dirname [info script]] functional.tcl]

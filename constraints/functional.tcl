@@ -12,7 +12,7 @@ set_input_delay -clock rx_clk -min 1.0 $rx_inputs
 # divider's own clock pin does not finish.
 set divider_output [get_pins -hierarchical *u_transmit.u_tx_clock_buffer/X]
 create_generated_clock -name tx_div -divide_by 2 -master_clock core_clk \
-    -source [get_pins -hierarchical *u_core_clock_mux.u_mux/X] $divider_output
+    -source [get_pins -hierarchical *u_core_clock_mux.u_mux/Y] $divider_output
 set_clock_uncertainty -setup $half_rate_uncertainty [get_clocks tx_div]
 
 # forwarded clock, data timed against it at the pin

@@ -21,14 +21,14 @@ set_case_analysis 1 [get_ports rst_n]
 # on the muxes. Combinational copies of scan_clk at the core and ring roots
 # give those registers one clock each.
 create_generated_clock -name core_clk -combinational -source [get_ports scan_clk] \
-    [get_pins -hierarchical *u_core_clock_mux.u_mux/X]
+    [get_pins -hierarchical *u_core_clock_mux.u_mux/Y]
 set_clock_uncertainty -setup 1.2 [get_clocks core_clk]
 
 # ring_clk is the ring domain's copy of scan_clk in this mode. The sign-off
 # limits list ring_clk in shift, where the design's description had left it
 # undefined, and the ring clock pin itself reaches no register here.
 create_generated_clock -name ring_clk -combinational -source [get_ports scan_clk] \
-    [get_pins -hierarchical *u_ring_clock_mux.u_mux/X]
+    [get_pins -hierarchical *u_ring_clock_mux.u_mux/Y]
 set_clock_uncertainty -setup 3.0 [get_clocks ring_clk]
 
 # tester timing

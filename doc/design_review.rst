@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Every finding
 below has a failing case, and each fix is part of the Boarfish-LLRF
-Specification. Rows 11 to 13 come from a second review of the fixed plan, and
-rows 14 to 17 were found during implementation. The last column names the
+Specification unless its row says that it is open. Rows 11 to 13 come from a
+second review of the fixed plan, rows 14 to 17 were found during
+implementation, and rows 18 to 22 come from a review of the redesigned clock
+entry, whose scope and results row 23 records. The last column names the
 testbench run or flow step that covers the case.
 
 .. list-table::
@@ -185,3 +187,136 @@ testbench run or flow step that covers the case.
        stitched.
      - four-state reset check on the routed netlist (``make reset-x``);
        scan flush through the gates
+   * - 18
+     - With the inverting conditioning stage the core clock's active edge
+       follows the reference pad's falling transition, whose delay grows with
+       the board's edge. At the slow corner the pad falls in 0.73 ns for a fast
+       edge and in 1.16 ns for the 0.8 ns edge (20% to 80%) that the
+       specification allows, and rises in about 0.17 ns for either. On the
+       layout built with the entry of commit 8c4e1b0 the slow-corner insertion
+       with 5% OCV is 3.18 ns in func_a for a fast edge and 3.64 ns for the 0.8
+       ns edge (func_b 3.17 and 3.63 ns). A timer run set up as the clock
+       report is, with the constraints' board driver and the port nets left
+       unextracted, gives 3.29 ns, so the report would show the limit met. The
+       budget in the Clock section still gives the pad's rising edge 0.9 ns.
+     - high
+     - The clock report now assigns the 0.8 ns edge (1.07 ns from 10% to 90%)
+       at the reference pads, as the switch simulation's delays do, and the
+       path table of the Clock section gives the pad's falling delay. The
+       scan multiplexer at the root is built of two NAND levels, about 60 ps
+       faster than the multiplexer cell. The board's edge limit stays at
+       0.8 ns. Whether the limit is met at that edge is stated in the runs
+       records and, if it is not, in the pending list.
+     - timer runs of the latest core sink on that layout with pad edges of
+       0.12, 0.4, 0.75, 0.85 and 1.07 ns (10% to 90%); clock report
+       (``make clock-report``)
+   * - 19
+     - For a fast board edge the short phase at the root is the low phase,
+       which the chain shortens and the cells behind the stage shorten further.
+       With delays on the routed layout and a pad edge of 0.12 ns the switch
+       testbench measured a shortest low phase of 3.446 ns at the slow corner,
+       46 ps above the limit with nominal delays and no OCV (3.826 ns for the
+       0.8 ns edge). The switch simulation writes its delays for the 0.8 ns
+       edge alone, so this worst case is never run, and the statement in the
+       Reference conditioning section that the inverted stage leaves more
+       margin than the earlier one holds for slow edges only.
+     - medium
+     - The switch simulation runs every corner at both edge limits (the
+       fastest as ``slow-sharp``, ``typ-sharp`` and ``fast-sharp``). The lag
+       is centred between them by a chain of ``sg13g2_dlygate4sd3_1`` and
+       ``sg13g2_buf_1`` (about 0.79 ns at the slow corner).
+     - switch testbench on the layout built with the entry of commit 8c4e1b0,
+       all three corners with pad edges of 0.12 and 1.07 ns; ``make
+       switch-sim`` on the layouts since
+   * - 20
+     - With the arc from the delayed input disabled, the timer takes the
+       conditioned clock's falling edge from the direct input, early by the
+       chain's lag (about 0.9 ns at the slow corner). Its high phase is
+       therefore short by the lag and its low phase long by the same amount,
+       and the low phase is the short one for fast board edges. The switch's
+       enable registers, clocked on that edge, are timed early too, which makes
+       their setup pessimistic and their hold optimistic by the lag. The
+       written reason names only the shorter high phase and cites a simulation
+       that runs the 0.8 ns edge alone, and the inversion of ``core_clk`` in
+       func_a and func_b carries no reason.
+     - low
+     - No check is missed, because the library's pulse-width limits stay
+       under 0.9 ns, the enable registers' hold keeps more than 3 ns once the
+       lag is taken off (4.6 ns in the timer at the slow corner), and the 3.4
+       ns root phase is judged by simulation (row 19). The reasons in the
+       constraints and the Reference conditioning section now state both
+       effects and the edges simulated, and the core clock definitions say
+       that the clock is inverted because the conditioning stage inverts.
+       Without ``-invert`` the timer finds no path from ``ref_a`` to the root
+       and drops the source latency.
+     - timer runs on a reduced netlist of the pads, conditioning stages,
+       switch, multiplexer and a few core and transmit registers with the kit's
+       Liberty, with and without the disabled arc
+   * - 21
+     - A ``ref_sel`` change that is reversed before the switch has settled can
+       enable both sides, because each request is gated by the other side's
+       enable, which it sees two synchronizer stages late. Of ``ref_sel``
+       pulses from 4 to 58 ns, those of 19.3, 22.7 and 24.4 ns left both
+       enables high at once, and the root showed low phases down to 1.25 ns
+       (0.8 ns edge) and 0.83 ns (fast edge) at the slow corner. The request
+       logic is that of the earlier switch, and neither the Interface document
+       nor the Clock switch section says how long a new value must be held.
+     - medium
+     - Open in the logic. The Interface document, the Clock switch section
+       and the integration notes require ``ref_sel`` to hold each new value
+       for at least 60 ns (three periods of each reference and margin), ask
+       the board to debounce a mechanical switch, and say that a shorter
+       pulse can cut a phase of the core clock. A request that cannot reverse
+       before its handshake completes would remove the case in the logic; the
+       request logic is unchanged.
+     - entry testbench of the review, ``ref_sel`` pulse sweep on the routed
+       layout at the slow corner, both edges
+   * - 22
+     - The buffer that the layout places ahead of the transmit registers' clock
+       pins and its output net were both named ``transmit_clock_branch``. The
+       simulator warns about the shared name when it reads the routed netlist,
+       and the switch simulation's checker, which fails on every log line it
+       cannot parse, failed all 15 delayed runs on the layout built with the
+       entry of commit 8c4e1b0 although each of them passed.
+     - medium
+     - The net is now named ``transmit_clock``, a change made for the
+       sign-off's extraction.
+     - switch simulation's checker on the review's logs; ``make switch-sim``
+       on the renamed layout
+   * - 23
+     - Review of the redesigned clock entry: the inverting conditioning stage,
+       the gate and merge built of two-input NAND gates, the disabled arc, the
+       inverted ``core_clk`` and the Reference conditioning and Clock switch
+       sections. Worked through: ``ref_sel`` changes from ``ref_a`` to
+       ``ref_b`` and back arriving in every phase of both references, power-up
+       with the unselected reference static low and static high for each strap,
+       both straps running steadily, shift, the constraints of all three modes
+       with the transmit clocks and crossing bounds, the clear under reset and
+       the static level it leaves at the gates.
+     - record
+     - Findings are rows 18 to 22. Otherwise the entry behaved as specified. In
+       240 changes for each corner and edge, whose timing was stepped by 0.073
+       ns across both references' phases, no root phase was shorter than the
+       selected reference's own, every enable changed while its conditioned
+       clock was low at its gate, and the shortest pulse at a gate output was
+       3.51 ns. At power-up the selected reference alone started the clock in
+       every run. A static low pad leaves its conditioned clock static high and
+       a static high pad leaves it low, and the cleared enable holds either off
+       at its gate, which rests high. In shift the root followed ``scan_clk``
+       with no extra edge while the switch went on switching. Toggling the
+       strap under reset cut root pulses down to 0.30 ns, which the Clock
+       switch section accepts. The inversion of ``core_clk`` is needed and
+       correct in func_a and func_b, ``tx_div`` and ``tx_clk`` keep their
+       relation to it (setup one core period, hold moved back by one), the
+       crossing bounds do not depend on it, and no mode times a clock gating
+       check on the switch's gates.
+     - the switch testbench (switch and four power-up runs) and an entry
+       testbench written for the review and not committed, on the layout built
+       with the entry of commit 8c4e1b0, with delays at three corners for pad
+       edges of 0.12 and 1.07 ns; the switch testbench on the RTL; timer runs
+       on that layout and on a reduced netlist. Not run: ``make switch-sim``,
+       the clock report and the sign-off. Not covered: OCV in simulation, edges
+       between the two limits, duty-cycle error of the references, jitter from
+       the slow falling edge, metastability, which the simulator does not
+       model, the SRAM enables during the pulses under reset, and changes of
+       ``test_mode`` with the clocks running.

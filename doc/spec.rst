@@ -69,7 +69,8 @@ with the pad's falling transition through one gate, and the delay chain
 moves only the core clock's falling edge, which ends the high phase that
 the pad's slow fall shortens. The stretch therefore lies on the inactive
 edge and adds nothing to the insertion delay. The chain is an
-``sg13g2_dlygate4sd3_1`` followed by an ``sg13g2_dlygate4sd1_1``.
+``sg13g2_dlygate4sd3_1`` followed by an ``sg13g2_buf_1``, which places the lag
+near the middle of the window that the two board edge limits leave.
 
 With ``T`` the reference period, ``d`` the pad's fall delay less its rise
 delay and ``L`` the chain's rising delay (with the gate's own difference
@@ -82,27 +83,30 @@ edges 0.12 ns and 0.8 ns, 20% to 80%) is, for ``ref_a``:
 ======== ============ ====== ====== ====== ================ ====== ======
 corner   board edge   rise   fall   L      window for L     high   low
 ======== ============ ====== ====== ====== ================ ====== ======
-slow     fast         0.135  0.689  0.898  0.107 to 0.999   4.190  3.502
-slow     0.8 ns       0.138  1.119  0.898  0.536 to 1.428   3.762  3.930
-typical  fast         0.088  0.456  0.592  -0.077 to 0.815  4.070  3.622
-typical  0.8 ns       0.088  0.925  0.592  0.392 to 1.284   3.601  4.091
-fast     fast         0.055  0.304  0.416  -0.197 to 0.695  4.013  3.679
-fast     0.8 ns       0.055  0.789  0.416  0.288 to 1.180   3.528  4.164
+slow     fast         0.135  0.689  0.790  0.107 to 0.999   4.083  3.609
+slow     0.8 ns       0.138  1.119  0.790  0.536 to 1.428   3.654  4.038
+typical  fast         0.088  0.456  0.526  -0.077 to 0.815  4.003  3.689
+typical  0.8 ns       0.088  0.925  0.526  0.392 to 1.284   3.534  4.158
+fast     fast         0.055  0.304  0.373  -0.197 to 0.695  3.970  3.722
+fast     0.8 ns       0.055  0.789  0.373  0.288 to 1.180   3.485  4.207
 ======== ============ ====== ====== ====== ================ ====== ======
 
 Times are in ns. ``ref_b`` has a longer period and a wider window. These
 are estimates from the tables alone: the switch, the scan multiplexer and
 the tree shift both phases again, and the gate-level switch simulation with
-extracted delays measures the phases at the core root. Because the cells
-behind the stage lengthen the high phase at the root, the inverted stage
-leaves more margin on the short phase than the non-inverting stage of the
-earlier design, whose chain delayed the active edge by about 0.85 ns at the
-slow corner.
+extracted delays measures the phases at the core root at both board edge
+limits. The cells behind the stage lengthen the high phase at the root by
+10 to 60 ps, which helps at the slowest board edge and costs the low phase
+at the fastest.
 
 The timer would take the arc from the delayed input for the rising edge
 too, although the output has already risen with the direct input, so that
 arc is disabled in the constraints. The timer then places the falling edge
-early by ``L``, which shortens the high phase in its pulse-width checks.
+early by ``L``: its high phase is short and its low phase long by ``L``.
+The library's pulse-width limits are under 0.9 ns, so no check is missed.
+The switch's enable registers, clocked on that edge, are timed early by
+``L`` too, which makes their setup pessimistic and their hold optimistic,
+with over 3 ns in hand.
 
 The conditioning, switch and multiplexer cells are kept as instantiated
 through the layout, and are placed together at the die centre.
@@ -111,7 +115,12 @@ Clock switch
 ~~~~~~~~~~~~
 
 The switch selects ``ref_a`` when ``ref_sel`` is 0 and ``ref_b`` when it is 1.
-The strap may change while the chip runs.
+The strap may change while the chip runs, but each new value must hold for
+at least 60 ns, three periods of each reference and margin, and the board
+must debounce a mechanical switch. A ``ref_sel`` pulse of about 20 ns can
+leave both enables set, because the request that it starts is still in the
+other side's synchronizer when the first side asks again, and the core
+clock then shows phases of about 1 ns.
 
 The switch works on the conditioned references, whose rising edges are
 the pads' falling transitions. "Rising" and "low" below refer to the

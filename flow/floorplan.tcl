@@ -170,7 +170,7 @@ global_connect
 # delay cells with them, which shortened the core clock's low phase. The
 # conditioning stages, the switch and the clock multiplexers are kept as the
 # RTL draws them.
-set clock_entry [get_cells -hierarchical {*u_condition_a.* *u_condition_b.* *u_clock_switch.* *_clock_mux.u_mux}]
+set clock_entry [get_cells -hierarchical {*u_condition_a.* *u_condition_b.* *u_clock_switch.* *_clock_mux.*}]
 if {[llength $clock_entry] < 16} {
   error "floorplan: found only [llength $clock_entry] clock entry cells"
 }

@@ -85,7 +85,7 @@ def lookup(table, slew, load):
 def corner_window(io_library, cell_library):
     pad = cell_text(io_library, "sg13g2_IOPadIn")
     long_delay = cell_text(cell_library, "sg13g2_dlygate4sd3_1")
-    short_delay = cell_text(cell_library, "sg13g2_dlygate4sd1_1")
+    short_delay = cell_text(cell_library, "sg13g2_buf_1")
     gate = cell_text(cell_library, "sg13g2_nand2_2")
     lag = (lookup(arc_table(long_delay, "X", "A", "cell_rise"), CELL_SLEW, CHAIN_LOAD)
            + lookup(arc_table(short_delay, "X", "A", "cell_rise"), CELL_SLEW, CHAIN_LOAD)

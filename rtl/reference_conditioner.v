@@ -15,7 +15,9 @@ module reference_conditioner (
         .A (clock_in)
     );
 
-    sg13g2_dlygate4sd1_1 u_delay_short (
+    // a buffer rather than a second delay cell centres the lag in the window
+    // that both board edge limits leave at every corner
+    sg13g2_buf_1 u_delay_short (
         .X (delayed),
         .A (delayed_long)
     );

@@ -68,9 +68,9 @@ module switch_sim_tb;
     );
 
 `ifdef NETLIST
-`define CLOCK_ROOT dut.\u_controller.u_core_clock_mux.u_mux .X
+`define CLOCK_ROOT dut.\u_controller.u_core_clock_mux.u_mux .Y
 `else
-`define CLOCK_ROOT dut.u_controller.u_core_clock_mux.u_mux.X
+`define CLOCK_ROOT dut.u_controller.u_core_clock_mux.u_mux.Y
 `endif
     wire clock_root = `CLOCK_ROOT;
 
