@@ -46,6 +46,15 @@ if {$port_nets == 0} {
 puts "clock report: $port_nets port nets left unextracted"
 read_spef $::env(SPEF_FILE)
 
+# The reference pads see the slowest edge that the board may give, 0.8 ns
+# from 20% to 80% (1.07 ns in the pad library's measure), because the pad's
+# falling delay, which starts the core clock, grows with it.
+foreach reference {ref_a ref_b} {
+  set pad [get_pins u_pad_$reference/pad]
+  set_assigned_delay -net -from [get_ports $reference] -to $pad 0.0
+  set_assigned_transition 1.07 $pad
+}
+
 set core_clock core_clk
 if {[info exists ::env(CORE_CLOCK)]} {
   set core_clock $::env(CORE_CLOCK)

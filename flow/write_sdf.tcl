@@ -23,14 +23,16 @@ extract_parasitics -ext_model_file $::env(RC_RULES_FILE)
 write_spef $::env(SPEF_FILE)
 read_spef $::env(SPEF_FILE)
 
-# The reference pads see the board's edge itself, at most 0.8 ns from 20% to
-# 80%, which is 1.07 ns in the pad library's 10% to 90% measure. The driving
-# cell of the constraints and the bond pad's metal would slow that edge
-# further and add a board-side delay that differs between rise and fall.
+# The reference pads see the board's edge itself, in the pad library's 10%
+# to 90% measure: 1.07 ns for the slowest edge that the board may give
+# (0.8 ns from 20% to 80%), 0.12 ns for the fastest that the tables hold.
+# The driving cell of the constraints and the bond pad's metal would slow
+# that edge further and add a board-side delay that differs between rise
+# and fall.
 foreach reference {ref_a ref_b} {
   set pad [get_pins u_pad_$reference/pad]
   set_assigned_delay -net -from [get_ports $reference] -to $pad 0.0
-  set_assigned_transition 1.07 $pad
+  set_assigned_transition $::env(REFERENCE_EDGE) $pad
 }
 
 # Scan enable is held low in these simulations, so the scan data pins are
