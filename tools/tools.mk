@@ -15,9 +15,10 @@ EQUIV_TOOL ?= eqcheck
 # The tree is built of the 8 and 16 drive buffers and inverters alone. With
 # the weaker cells the lowest levels took 0.27 to 0.30 ns each and a gated
 # branch seven levels, and with buffers alone the wire from the reference
-# pads took 0.15 ns longer.
+# pads took 0.15 ns longer. Every level above the registers gets the
+# non-default rule, which took 0.017 ns off the latest sink.
 LAYOUT_CTS_OPTIONS ?= -no_timing -no_gate_clones -max_slew 0.15 \
-  -buf_list {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
+  -buf_list {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16} -apply_ndr full
 
 KIT_MODELS ?= tb/kit_models.f
 BENCH_TOP ?= boarfish_tb
@@ -133,8 +134,10 @@ FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
 SWITCH_DIR ?= build/switchsim
 SWITCH_THREADS ?= 4
 SWITCH_ARGS ?=
-SWITCH_CORNERS ?= slow typ fast
-SWITCH_POWERUP_CORNERS ?= $(SWITCH_CORNERS)
+# Each corner runs with the slowest board edge at the reference pads and,
+# as slow-sharp and so on, with the fastest; power-up runs at the slowest.
+SWITCH_CORNERS ?= slow typ fast slow-sharp typ-sharp fast-sharp
+SWITCH_POWERUP_CORNERS ?= slow typ fast
 # power-up runs by selected reference and level of the static one
 SWITCH_POWERUPS ?= a_low a_high b_low b_high
 SWITCH_TIMEOUT ?= 900
@@ -147,6 +150,10 @@ SWITCH_LIBS_fast = $(call switch_libs,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_
 SWITCH_DELAYS_slow = max
 SWITCH_DELAYS_typ = max
 SWITCH_DELAYS_fast = min
+$(foreach corner,slow typ fast,$(eval SWITCH_LIBS_$(corner)-sharp = $(SWITCH_LIBS_$(corner))))
+$(foreach corner,slow typ fast,$(eval SWITCH_DELAYS_$(corner)-sharp = $(SWITCH_DELAYS_$(corner))))
+# reference pad edge, 10% to 90%, for write_sdf.tcl
+$(foreach corner,slow typ fast,$(eval SWITCH_EDGE_$(corner) = 1.07)$(eval SWITCH_EDGE_$(corner)-sharp = 0.12))
 SWITCH_SIM = $(SIMULATOR) sim tests/switch_sim_tb.sv --top switch_sim_tb --seed $(BENCH_SEED) \
   --threads $(SWITCH_THREADS) $(SWITCH_ARGS)
 switch_powerup = +scenario=powerup +strap=$(if $(filter b_%,$(1)),1,0) +static_level=$(if $(filter %_high,$(1)),1,0)
@@ -175,6 +182,7 @@ endef
 
 define switch_corner
 THREADS=$(SWITCH_THREADS) LIB_FILES="$(SWITCH_LIBS_$(1))" ODB_FILE=$(FINAL_ODB) SDC_FILE=constraints/func_a.sdc \
+  REFERENCE_EDGE=$(SWITCH_EDGE_$(1)) \
   RC_RULES_FILE=$(SWITCH_PLATFORM)/rcx_patterns.rules SPEF_FILE=$(SWITCH_DIR)/$(1).spef SDF_FILE=$(SWITCH_DIR)/$(1).sdf \
   $(LAYOUT_TOOL) -exit flow/write_sdf.tcl > $(SWITCH_DIR)/$(1)_sdf.log 2>&1 || { tail -20 $(SWITCH_DIR)/$(1)_sdf.log; exit 1; }
 $(call switch_run,$(1),$(SWITCH_SIM) $(call switch_timed,$(1),$(1)))
