@@ -47,11 +47,70 @@ foreach port [concat [all_inputs] [all_outputs]] {
   set_dont_touch [get_nets [get_full_name $port]]
 }
 repair_design -slew_margin 20 -cap_margin 20
-# With the placement stages' margin of 0.1 ns, the sign-off's minimum RC at
-# the fast corner left an SRAM data input 13 ps of hold, so this repair keeps
-# 0.1 ns more.
-set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 0.1}]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $::env(ECO_SETUP_MARGIN)
+# hold repair by endpoint class
+# A blanket margin of 0.2 ns, set for one SRAM input that kept 13 ps at the
+# sign-off's fast corner, took 5,923 buffers, 88% of them on scan hops of
+# which none was under +0.09 ns. Each class now gets the margin that this
+# session's single extraction overstates its hold by at the sign-off's fast
+# corner: up to 0.07 ns on SRAM inputs, whose data wires are long and whose
+# hold time does not scale with the corner, and up to 0.03 ns elsewhere.
+# Tester inputs and crossings timed on scan_clk in shift have the whole
+# scan period for setup. Each pass leaves the other endpoints out of the
+# hold check by false paths through them, and takes these away after; a
+# false path given with -to would take the constraints' own hold multicycle
+# on the transmit outputs with it when removed.
+proc repair_hold_class {margin modes kept} {
+  set names [dict create]
+  foreach pin $kept {
+    dict set names [get_full_name $pin] 1
+  }
+  set left_out {}
+  foreach pin $::hold_endpoints {
+    if {![dict exists $names [get_full_name $pin]]} {
+      lappend left_out $pin
+    }
+  }
+  foreach mode $::env(ECO_MODES) {
+    set_mode $mode
+    set excluded [expr {$mode in $modes ? $left_out : $::hold_endpoints}]
+    if {[llength $excluded] > 0} {
+      set_false_path -hold -through $excluded
+    }
+  }
+  repair_timing -hold -hold_margin $margin -setup_margin $::env(ECO_SETUP_MARGIN)
+  foreach mode $::env(ECO_MODES) {
+    set_mode $mode
+    set excluded [expr {$mode in $modes ? $left_out : $::hold_endpoints}]
+    if {[llength $excluded] > 0} {
+      unset_path_exceptions -hold -through $excluded
+    }
+  }
+}
+
+set ::hold_endpoints [concat [all_registers -data_pins] [all_outputs]]
+set macro_inputs [get_pins -of_objects [get_cells -hierarchical -filter {ref_name =~ RM_IHPSG13_*}] \
+  -filter {direction == input}]
+set scan_data [get_pins -of_objects [get_cells -hierarchical -filter {ref_name =~ sg13g2_sdf*}] \
+  -filter {lib_pin_name == SCD}]
+set scan_names [dict create]
+foreach pin $scan_data {
+  dict set scan_names [get_full_name $pin] 1
+}
+set test_endpoints {}
+foreach pin $::hold_endpoints {
+  if {![dict exists $scan_names [get_full_name $pin]]} {
+    lappend test_endpoints $pin
+  }
+}
+if {[llength $macro_inputs] == 0 || [llength $scan_data] == 0} {
+  error "eco: no SRAM inputs or no scan data pins found for the hold classes"
+}
+puts "eco: hold classes of [llength $macro_inputs] SRAM inputs, [llength $scan_data] scan data pins, [llength $::hold_endpoints] endpoints"
+
+repair_hold_class 0.12 $::env(ECO_MODES) $macro_inputs
+repair_hold_class 0.10 shift $test_endpoints
+repair_hold_class 0.075 $::env(ECO_MODES) $scan_data
+repair_timing -hold -hold_margin 0.05 -setup_margin $::env(ECO_SETUP_MARGIN)
 
 # Only new and resized cells are legalized, so that the routed cells keep
 # their wires.
