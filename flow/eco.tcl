@@ -47,6 +47,16 @@ foreach port [concat [all_inputs] [all_outputs]] {
   set_dont_touch [get_nets [get_full_name $port]]
 }
 repair_design -slew_margin 20 -cap_margin 20
+
+# setup on the extracted wires
+# The sign-off's slow corner takes this extraction's capacitance times 1.12.
+# On the operand spine, whose long wires hang on one-drive gates, that cost
+# 0.43 ns: the path into operand[8] read +0.266 ns here and -0.159 ns at
+# sign-off, and the metal fill, which the extraction does not see, costs
+# that path about 0.06 ns more. Setup is therefore repaired to
+# ECO_SETUP_MARGIN, by sizing and buffering alone, so that routed cells do
+# not move and the tree stays.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -sequence {size buffer}
 # hold repair by endpoint class
 # A blanket margin of 0.2 ns, set for one SRAM input that kept 13 ps at the
 # sign-off's fast corner, took 5,923 buffers, 88% of them on scan hops of

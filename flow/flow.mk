@@ -56,6 +56,7 @@ cts_inputs = pre_cts.tcl post_cts.tcl
 cts_settings = $(LAYOUT_CTS_OPTIONS)
 route_inputs = route_layers.tcl
 eco_inputs = eco.tcl
+eco_settings = $(ECO_SETUP_MARGIN)
 gds_inputs = finish_gds.py
 
 $(FLOW_WORK)/stamps/%.sha256: FORCE
@@ -139,7 +140,7 @@ check-route: $(FLOW_RESULTS)/5_4_eco.odb
 	  --pending $(PROJECT_ROOT)/signoff/pending
 
 # hold repair on the routed design in every mode at both corners
-ECO_SETUP_MARGIN ?= 0.05
+ECO_SETUP_MARGIN ?= 0.65
 eco: $(FLOW_RESULTS)/5_4_eco.odb
 
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_WORK)/stamps/route.sha256
