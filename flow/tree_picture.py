@@ -7,6 +7,8 @@ import klayout.db as db
 from picture import Drawing, outline, placement, plain, read_def, read_macros, text
 
 ROOT_CELL = "u_controller.u_core_clock_mux.u_mux"
+SELECT_INVERTER = "u_controller.u_core_clock_mux.u_select_n"
+SCAN_GATE = "u_controller.u_core_clock_mux.u_gate_1"
 SEQUENTIAL = re.compile(r"^sg13g2_(s?df|dl|sdl)|^RM_IHPSG13")
 # trunk to leaves
 LEVEL_COLOURS = ["#1b0c41", "#4a0c6b", "#781c6d", "#a52c60", "#cf4446", "#ed6925", "#f0a000", "#4a9e2f",
@@ -73,7 +75,7 @@ def main():
         raise SystemExit(f"the tree has {depth} levels, more than the {len(LEVEL_COLOURS)} colours")
 
     # entry from the pads back to the root, through every data input but the
-    # multiplexer's select, stopping at registers
+    # multiplexers' select, stopping at registers
     entry = []
     pads = []
     seen = set()
@@ -85,6 +87,9 @@ def main():
             if pin in outputs[kind] or pin == "S" or net not in driver:
                 continue
             source = driver[net]
+            # the NAND multiplexer's select arrives through an inverter
+            if source == SELECT_INVERTER or cell == SCAN_GATE and pin == "B":
+                continue
             entry.append((centre(source), centre(cell)))
             if components[source][0].startswith("sg13g2_IOPad"):
                 pads.append(source)
