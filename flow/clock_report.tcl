@@ -197,6 +197,29 @@ proc source_port {clock} {
   return [get_full_name [get_property $clock_object sources]]
 }
 
+# Transition at an input of the root cell that makes its output rise. The
+# multiplexer at the root inverts from each input, so the input's rising
+# transition would belong to the root's falling edge.
+proc root_input_transition {pin} {
+  set instance [get_property $pin instance]
+  set cell [get_property $instance liberty_cell]
+  if {$cell eq ""} {
+    return rise
+  }
+  set port [get_property $pin name]
+  foreach arc_set [$cell timing_arc_sets] {
+    if {[[$arc_set from] name] ne $port || [$arc_set role] ne "combinational"} {
+      continue
+    }
+    foreach arc [$arc_set timing_arcs] {
+      if {[$arc to_edge_name] eq "rise"} {
+        return [$arc from_edge_name]
+      }
+    }
+  }
+  return rise
+}
+
 proc pad_path {clock} {
   global sinks
   set port [source_port $clock]
@@ -219,7 +242,7 @@ proc pad_path {clock} {
   }
   foreach pin $candidates {
     set vertex [lindex [$pin vertices] 0]
-    set iterator [$vertex path_iterator rise max]
+    set iterator [$vertex path_iterator [root_input_transition $pin] max]
     while {[$iterator has_next]} {
       set path [$iterator next]
       if {[regexp "^\\S+ \\S+ \\S+ $master (\[\\^v\]) \\(clock prop\\)" [$path tag] -> master_edge]} {
