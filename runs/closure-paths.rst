@@ -333,3 +333,290 @@ LEF files::
    python3 flow/fill_bound.py $LAYOUT/slow_1p08V_125C.spef fill.spef \
      --def $LAYOUT/6_final.def --lef LEFS --itf sg13g2_typ.itf \
      --gds $LAYOUT/6_final_fill.gds --top boarfish
+
+Final layout
+------------
+
+The layout of commit a3c4a4a was timed the same way on the parasitics of
+its own whole sign-off run. Its routed repair (``flow/eco.tcl``) sizes and
+buffers setup to 0.65 ns and repairs hold in four passes by endpoint class.
+The constraints are the commit's, the netlist is the routed ``6_1_fill.v``,
+and ``fill_bound.py`` rewrites the parasitics as above. The timer gives the
+sign-off's figures to the last digit that its reports print:
+
+============================== ========= ==========
+figure                         sign-off  this run
+============================== ========= ==========
+setup, slow, func_a            +0.3477   +0.3477
+setup, slow, func_b            +1.1487   +1.1487
+setup, slow, shift             +2.7451   +2.7451
+hold, fast, every mode         +0.1017   +0.1017
+hold, slow, func_a and func_b  +0.3543   +0.3543
+hold, slow, shift              +0.3303   +0.3303
+============================== ========= ==========
+
+Against the layout of 6cc6119
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================================== ========= =========
+figure                                     6cc6119   a3c4a4a
+========================================== ========= =========
+setup, slow, func_a                        +0.131    +0.348
+setup, slow, func_b                        +0.932    +1.149
+setup, slow, shift                         +3.519    +2.745
+hold, fast, every mode                     +0.159    +0.102
+hold, slow, worst mode                     +0.435    +0.330
+hold buffers of the routed repair          5,923     736
+cells named ``hold*`` in the final DEF     7,089     1,556
+setup, slow, func_a, fill estimate         +0.074    +0.294
+setup, slow, func_a, fill bound            -0.573    -0.370
+hold, fast, fill estimate                  +0.169    +0.102
+hold, fast, fill bound                     +0.171    +0.096
+========================================== ========= =========
+
+Both functional modes gained 0.217 ns of setup, and no setup class now
+leaves less than 2% of the period. Hold at the fast corner fell by
+0.057 ns to +0.102 ns, on a scan hop, with an eighth of the buffers. Shift
+lost 0.774 ns to the new clock entry but keeps 2.7 ns.
+
+Setup paths on the final layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+func_a and func_b again share their ten worst paths, now 0.801 ns apart.
+Names are shortened and the evidence is taken as in the first table.
+
+==== ======= ======= ======================= ============================================= ======================================================
+rank func_a  func_b  class                   startpoint, endpoint                          cause
+==== ======= ======= ======================= ============================================= ======================================================
+1    +0.348  +1.149  operand spine           u_sequencer.select_valid,                     a21oi_2 into 325 um, then nand4_1, or4_2 and nor3_1
+                                             u_spine.operand[11]                           into 181 to 323 um (0.82 to 0.93 ns each)
+2    +0.376  +1.177  register file read      u_array.config_rvalid,                        Q into 249 fF (0.79 ns), a22oi_1 into 251 um (0.75 ns),
+                                             u_registers.cfg_rdata[14]                     nand3_1 into 294 um (1.39 ns)
+3    +0.428  +1.229  operand spine           select_index[3], operand[9]                   nand2_1 into 339 um, nand4_1, nand3_1 and nor4_1 into
+                                                                                           106 to 174 um (0.62 to 0.95 ns), tree up to y = 1,461 um
+4    +0.441  +1.242  register file read      u_registers.horizon_bank[1], cfg_rdata[10]    nand3_1 into 370 um (1.20 ns), a221oi_1 into 107 um
+                                                                                           (0.93 ns)
+5    +0.453  +1.254  lane result to limiter  bank[0].lane[0] chain_valid,                  inv_8 into 471 um, xnor2_1 into 304 um (1.00 ns),
+                                             u_limiter.minimum[8]                          nand4_1 into 453 um (1.51 ns, 1.70 ns slew)
+6    +0.482  +1.283  register file read      access_address[12], cfg_rdata[11]             23 cells, nand4_1 at x = 1,504 um, east of the spine,
+                                                                                           into 294 um (1.12 ns)
+7    +0.512  +1.313  SRAM read               bank[2] A_DOUT[26],                           buf_2 into 422 um of Metal5, inv_2 into 499 um, to a
+                                             bank[2].lane[1] coefficient[10]               register 784 um from the pin
+8    +0.517  +1.318  SRAM read               bank[2] A_DOUT[28], coefficient[12]           inv_2 into 503 um, buf_2 into 431 um
+9    +0.520  +1.321  operand spine           select_valid, operand[8]                      a22oi_1 into 333 um east to x = 1,701 um (0.94 ns), two
+                                                                                           nor2_1 back into 191 and 277 um
+10   +0.533  +1.334  register file read      access_address[0], cfg_rdata[16]              six cells into 123 to 191 um, the slowest a221oi_1
+                                                                                           (0.68 ns)
+==== ======= ======= ======================= ============================================= ======================================================
+
+In shift the worst paths are still the clock switch's registers and the
+strap crossing:
+
+==== ======= ============================= ===================================================
+rank slack   class                         startpoint, endpoint
+==== ======= ============================= ===================================================
+1    +2.745  clock switch register         u_clock_switch.u_sync_a.stage_2, u_enable_a
+2    +3.073  clock switch register         u_sync_b.stage_2, u_enable_b
+3    +4.730  crossing bounded by max_delay ref_sel, u_sync_a.stage_1
+4    +5.337  crossing bounded by max_delay ref_sel, u_sync_b.stage_1
+5    +6.867  clock switch register         u_sync_a.stage_1, u_sync_a.stage_2
+6    +7.605  clock switch register         u_sync_b.stage_1, u_sync_b.stage_2
+7    +15.12  lockup latch                  scan_lockup_1_0, u_deframer.data_sample[3] (SCD)
+8    +15.43  lockup latch                  scan_lockup_1_2, bank[2].lane[1] accumulator[6] (SCD)
+9    +15.93  lockup latch                  scan_lockup_1_1, u_ring_node.in_shift[34] (SCD)
+10   +16.81  output port path              access_data[22], scan_out[0]
+==== ======= ============================= ===================================================
+
+The closest classes in func_a are the operand spine at +0.348 ns (4.5% of
+the period), the register file read at +0.376 ns and the lane result into
+the limiter at +0.453 ns. None is within the 0.154 ns of func_a or the
+0.170 ns of func_b. Their cause is the one found on 6cc6119, moved into the
+spine. All 18 operand registers now stand in the spine, between x = 1,236
+and 1,413 um and y = 1,172 and 1,274 um, where 15 of them were in the
+south-east lane band before. Their select trees still run along the spine
+for 300 to 400 um. The path to operand[11] leaves ``select_valid`` at
+(1,047, 1,138), west of the spine, and passes gates from y = 977 to
+1,359 um::
+
+   remap21773 a21oi_2  (1069,1155)  +0.529  slew 0.536, net 80 fF, 325 um east (273 on Metal3)
+   _28610_    nand2_1  (1327,1143)  +0.475  net 70 fF, 249 um south
+   _29635_    nand4_1  (1177,1019)  +0.872  slew 0.854, net 46 fF, 181 um north
+   _29644_    or4_2    (1231,1147)  +0.824  net 70 fF, 323 um to (1337,1359)
+   _29655_    nor3_1   (1337,1359)  +0.933  slew 1.049, net 51 fF, 189 um back to (1376,1211)
+   launch edge 3.846, at select_valid 7.241; capture edge 11.538, at operand[11] 14.515
+   reconvergence credit 0.323, setup time 0.419
+
+Six one- and two-drive gates that each drive 125 to 325 um take 4.10 ns of
+the 6.15 ns from the register's output to the endpoint. The capture clock
+arrives 0.42 ns before the launch clock, and reconvergence credit returns
+0.32 ns of that. The register file read and the limiter path run the same
+way, 300 to 650 um north and south along the spine, through nand3_1,
+nand4_1, a22oi_1 and xnor2_1 cells each driving 250 to 450 um. The routed
+repair found 17 endpoints under its 0.65 ns margin, resized 16 cells and
+ended at +0.667 ns in its own view, 0.32 ns above the sign-off's figure.
+
+The first shift path launches on the falling edge of ref_a (``ref_a'``),
+because the conditioning NAND gate inverts, and is captured on the rising
+one. The pad's falling transition takes 0.857 ns at the slow corner and
+its rising one 0.149 ns. The synchronizer's last stage is clocked 3.01 ns
+after its edge and the enable register 2.31 ns after its own, and the
+common clock path earns only 0.282 ns of reconvergence credit, against
+1.170 ns on 6cc6119, where the launch took the rising transition through
+the delay chain.
+
+Hold paths on the final layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+func_a and func_b share their ten worst hold paths at the fast corner. Nine
+are scan hops, a register output straight into the next register's SCD
+pin, with the capture clock 0.09 to 0.15 ns later than the launch clock. No
+SRAM input is among them (the worst is bank[5] A_REN at +0.133 ns).
+
+==== ======= =============================== ====================================================
+rank slack   class                           startpoint, endpoint
+==== ======= =============================== ====================================================
+1    +0.102  scan chain hop (SCD)            bank[2].lane[0] coefficient[6],
+                                             bank[1].lane[0] operand[16]
+2    +0.104  scan chain hop (SCD)            bank[2].lane[0] product[11], bank[1].lane[0] operand[0]
+3    +0.109  scan chain hop (SCD)            bank[2].lane[0] partial_low[12],
+                                             bank[1].lane[1] coefficient[5]
+4    +0.109  scan chain hop (SCD)            bank[7].lane[1] partial_low[5],
+                                             bank[7].lane[0] partial_high[12]
+5    +0.111  scan chain hop (SCD)            bank[7].lane[1] partial_low[3],
+                                             bank[7].lane[0] partial_high[17]
+6    +0.112  scan chain hop (SCD)            bank[7].lane[1] accumulator[0],
+                                             bank[7].lane[0] accumulator[38]
+7    +0.116  scan chain hop (SCD)            bank[6].group_operand[0], bank[6].lane[1] operand[0]
+8    +0.116  scan chain hop (SCD)            bank[2].lane[0] partial_high[1], bank[1].lane[0] operand[6]
+9    +0.117  clock switch register           u_clock_switch.u_sync_a.stage_1, u_sync_a.stage_2
+10   +0.119  scan chain hop (SCD)            bank[6].lane[1] chain_value[1], bank[6].lane[1] product[9]
+==== ======= =============================== ====================================================
+
+In shift the same hops take six of the ten places. The other four are the
+two shift-only classes that the 0.10 ns pass serves: the elastic buffer's
+storage into ``peek_entry`` (+0.104, +0.110 and +0.110 ns) and
+``write_gray[0]`` into its synchronizer (+0.111 ns), each behind one or two
+delay cells that the repair added.
+
+Hold buffers of the final layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No DEF of the repair's input exists in the results, and OpenROAD cannot
+read the router's database, so the router wrote ``5_3_fillcell`` as DEF
+with ``flow/write_def.tcl``. OpenROAD extracted that DEF with the
+platform's rules, and the slack before the repair is taken from it scaled
+by 0.88 and 1.12 as before. The repair's log reports 193, 411, 127 and 5
+hold buffers in its four passes (SRAM inputs, test-mode endpoints in shift,
+scan data pins, the rest), 736 in all, besides 19 buffers from
+``repair_design`` and 16 cells resized for setup. The final DEF holds
+those 736 as new cells named ``hold*`` (450 buf_1, 278 delay cells
+and 8 larger buffers), and 820 more that were already in the repair's
+input, 1,556 in all. Each was charged to an endpoint class as before:
+
+============================ ======= ========= ============== ======== ======== =============
+class                        buffers endpoints worst before   below    below    worst after
+                                               (any mode and  0.1 ns   0.2 ns
+                                               corner)
+============================ ======= ========= ============== ======== ======== =============
+SRAM input                   186     176       +0.054         18       160      +0.133
+input port, shift only       177     21        -1.141         19       19       +0.677
+D pin worse in shift         141     91        -0.162         74       91       +0.103
+register to register (D)     87      92        +0.107         0        82       +0.167
+scan chain hop (SCD)         82      95        +0.093         6        84       +0.131
+scan_in to chain head        45      6         -2.284         6        6        +0.409
+D pin timed in shift only    18      9         -0.523         9        9        +0.111
+============================ ======= ========= ============== ======== ======== =============
+
+Almost a third of the buffers (222) serve the 27 endpoints behind tester
+inputs that only shift times, which lacked up to 1.14 and 2.28 ns. Scan
+hops took 82 buffers where they took 5,201 before. Register data pins are
+also timed in shift, where the 0.10 ns pass covers them. Every class ends
+above the margin of its pass at the sign-off's fast corner:
+
+============================ ======== ========= ============= ================
+class                        margin   endpoints worst at the  nominal optimism
+                                                sign-off      (fast corner)
+============================ ======== ========= ============= ================
+scan chain hop (SCD)         0.075    9,130     +0.102        0.027 ns
+register to register (D)     0.05     9,007     +0.117        0.026 ns
+SRAM input                   0.12     1,008     +0.133        0.072 ns
+D pin worse in shift         0.10     100       +0.103        0.008 ns
+input port, shift only       0.10     21        +0.677        untimed
+D pin timed in shift only    0.10     18        +0.111        -0.024 ns
+scan_in to chain head        0.075    6         +0.409        untimed
+============================ ======== ========= ============= ================
+
+Reset removal (4,437 endpoints, +0.305 ns), lockup latches (3, +0.155 ns)
+and output ports (28, +2.567 ns) needed none. The scan hops and register
+paths that were buffered had at least +0.093 and +0.107 ns before the
+repair in the sign-off's view, and +0.100 and +0.114 ns at nominal
+capacitance, which is above the 0.075 and 0.10 ns of the passes that
+buffered them. The repair's own report put the worst SRAM input at
++0.06 ns before the repair, where the nominal session here gives
++0.084 ns, so its view appears to lie about 0.025 ns lower. That was not
+traced further.
+
+Fill coupling on the final layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The per-net estimate measured the final filled GDS: 9.6% of Metal2 lies
+beside fill and 6.2% over Metal1 fill, and 15.3%, 15.1% and 19.4% of
+Metal3 to Metal5 over Metal2 fill. It adds 24.8 pF, 3.1% of the wire
+capacitance, and the bound adds 208.9 pF (26%), both before the corner's
+factor. These figures are estimates on analytic capacitance per um.
+
+=================================== ========== ================= ==================
+figure                              no fill    estimate, per net bound
+=================================== ========== ================= ==================
+setup, func_a                       +0.348     +0.294            -0.370 (TNS -1.93)
+setup, func_b                       +1.149     +1.095            +0.431
+setup, shift                        +2.745     +2.744            +2.740
+hold, fast, func_a and func_b       +0.102     +0.102            +0.108
+hold, fast, shift                   +0.102     +0.102            +0.096
+=================================== ========== ================= ==================
+
+Under the estimate, fill takes 54 ps from operand[11] and leaves +0.294 ns,
+with the register file read next at +0.352 ns, so no class comes within 2%
+of the period in either mode. Under the bound, 17 endpoints in func_a miss,
+in four classes: the register file read (-0.370 ns on cfg_rdata[10]), the
+operand spine (-0.311 ns), the lane result into the limiter (-0.082 ns)
+and the sequencer's read of the elastic buffer from ``eb_peek_index[1]``
+into ``peek_entry[18]`` (-0.043 ns). In shift the bound takes hold to
++0.096 ns on ``write_gray[0]`` into its synchronizer, because the added
+capacitance delays the capture clock by 0.081 ns and the launch and data
+by 0.066 ns.
+
+Not run on this layout
+~~~~~~~~~~~~~~~~~~~~~~
+
+- No repair was tried on this layout, and the spine's select trees were
+  not placed or sized by hand.
+- The repair's own timing before its hold passes was not reproduced,
+  because its extraction is overwritten by the one after the repair. The
+  0.025 ns between its view and the nominal sessions is therefore
+  unexplained.
+- ``classify_paths.py`` takes an endpoint's path group from the worst-path
+  report, which also lists the bounded crossings. Its list of endpoints
+  within 2% therefore labelled the three ``eb_peek_index[1]`` endpoints
+  under the bound as a crossing bounded by max_delay. Their worst paths
+  start at the sequencer's own register on core_clk, so they are named here
+  as the sequencer's read of the elastic buffer. The script was not
+  changed.
+- The fill figures rest on the same analytic model as before, with the same
+  omissions. Hold with fill was timed at the fast corner only, and setup
+  with fill at the slow corner only.
+- The typical corner was not timed here, and the sign-off command was not
+  run. The sign-off's parasitics and reports were only read.
+
+Commands and run times on this layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Scripts and outputs are in ``build/h_final_paths`` (``run.sh`` and
+``run_nominal.sh``), with ``LAYOUT`` the results folder of the sign-off
+run's checkout and the commands shown above. ``run.sh`` took 254 s from the
+parasitics to the buffer classes, four jobs at a time. ``sta`` took 20 to
+29 s and at most 0.66 GB a session, 30 sessions in all (final and
+repair-input layouts, fill estimate and bound, nominal views). Writing the
+DEF took 1.2 s, OpenROAD's extraction 31 s, ``fill_bound.py`` 12 s for the
+bound and 32 to 34 s (1.8 GB) for the per-net estimate, and
+``classify_paths.py`` 8 to 9 s for the paths and 18 s for the buffers.
