@@ -9,7 +9,7 @@ ring and density fill. The function, the ports and the registers are
 specified in the Boarfish-LLRF Specification and the Boarfish-LLRF Interface.
 
 The pin order, the views and the figures below come from the layout that the
-sign-off run of commit 6cc6119 judged, unless a table names another source.
+sign-off run of commit 9800f29 judged, unless a table names another source.
 
 Pad ring
 --------
@@ -43,10 +43,10 @@ SRAMs' fast view is characterized at -55 C.
 Power
 ~~~~~
 
-The sign-off run of commit 6cc6119 reported 51.4 mW for the testbench's
+The sign-off run of commit 9800f29 reported 58.3 mW for the testbench's
 workload at 130 MHz, with every clock at its signed-off period. The clock
-network takes 10.1 mW of it, the pads 10.7 mW and leakage 0.02 mW. The
-static IR drop was 0.32% (3.9 mV), against the specification's limit of 3%
+network takes 16.5 mW of it, the pads 10.7 mW and leakage 0.02 mW. The
+static IR drop was 0.36% (4.3 mV), against the specification's limit of 3%
 on each supply net.
 
 Board interfaces
@@ -99,14 +99,21 @@ requirement                               ref_a               ref_b
 ========================================= =================== ===================
 frequency                                 130 MHz (7.692 ns)  117.4 MHz (8.518 ns)
 edge at the pin, 20% to 80% of the swing  0.8 ns at most      0.8 ns at most
-duty cycle accepted, slow corner          PLACEHOLDER         PLACEHOLDER
-duty cycle accepted, typical corner       PLACEHOLDER         PLACEHOLDER
-duty cycle accepted, fast corner          PLACEHOLDER         PLACEHOLDER
+duty cycle accepted, slow corner          46.1% to 52.2%      42.3% to 57.5%
+duty cycle accepted, typical corner       48.3% to 53.9%      44.0% to 58.7%
+duty cycle accepted, fast corner          48.8% to 54.2%      44.3% to 58.8%
+duty cycle accepted, every corner         48.8% to 52.2%      44.3% to 57.5%
 ========================================= =================== ===================
 
 The two references are asynchronous to each other, and ``ref_sel`` selects
-one of them as the core clock. The duty-cycle limits depend on the reference
-conditioning stage and are not given yet.
+one of them as the core clock. The duty cycle is the high time at the pin
+over the period. Its limits keep both phases at the core clock root at
+3.4 ns or more for every board edge from the fastest to 0.8 ns. They come
+from the shortest root phases of the switch simulation at 50% (runs record
+``switch-closing.rst``), shifted one to one by the duty error: for
+``ref_a`` from both edge limits, for ``ref_b`` from the 0.8 ns edge with the
+fast edge's shift taken from ``ref_a`` (estimate). ``ref_sel`` must hold
+each new value for at least 60 ns.
 
 Reference switch
 ~~~~~~~~~~~~~~~~
@@ -138,10 +145,13 @@ ring ports                      unaffected, since the ring runs on ``ring_clk``
 =============================== ===================================================
 
 The switch simulation of the routed netlist with delays, run with the
-sign-off of commit 6cc6119, changed ``ref_sel`` once inside an update and
-once inside a drive frame. Every drive frame matched (6 of 6 at each corner),
-and the shortest phase at the core clock root was 3.626, 3.473 and 3.459 ns
-at the slow, typical and fast corners.
+sign-off of commit 9800f29, changed ``ref_sel`` once inside an update and
+once inside a drive frame, at the slow, typical and fast corners and at both
+board edge limits. Every drive frame matched (4 of 4 in each run, and the
+short frame was abandoned), the shortest phase at the core clock root was
+3.489 ns, and each change took 35 to 42 ns. With the other reference held
+static, low or high, the selected one started the core clock within 31 ns
+of power-up for either strap value.
 
 Reset
 -----
@@ -251,15 +261,15 @@ scan_out[5:0]    change 0 to 30 ns after the rising edge, 10 ns left to the test
 chain input          output          registers lockup latches
 ===== ============== =============== ========= ==============
 0     ``scan_in[0]`` ``scan_out[0]`` 1,524     0
-1     ``scan_in[1]`` ``scan_out[1]`` 1,524     2
-2     ``scan_in[2]`` ``scan_out[2]`` 1,524     2
+1     ``scan_in[1]`` ``scan_out[1]`` 1,524     3
+2     ``scan_in[2]`` ``scan_out[2]`` 1,524     0
 3     ``scan_in[3]`` ``scan_out[3]`` 1,524     0
 4     ``scan_in[4]`` ``scan_out[4]`` 1,524     0
 5     ``scan_in[5]`` ``scan_out[5]`` 1,519     0
 ===== ============== =============== ========= ==============
 
 The lengths come from a trace of the chains in the routed netlist of the
-sign-off layout of commit 6cc6119. A bit applied at ``scan_in[i]`` appears
+sign-off layout of commit 9800f29. A bit applied at ``scan_in[i]`` appears
 at ``scan_out[i]`` after as many ``scan_clk`` cycles as the chain has
 registers, and the scan flush of that run measured exactly these lengths.
 Lockup latches stand where a chain passes from one clock domain to the next
@@ -285,8 +295,8 @@ layout             boarfish.gds                   the filled GDS with seal ring 
 abstract           boarfish.lef                   2,585 um square block with 68 pins (64 signals,
                                                   VDD, VSS, IOVDD, IOVSS) on the 84 bond pads, every
                                                   layer in use blocked over the die
-netlist            boarfish.v                     every cell (133,748), supply pins connected
-simulation netlist boarfish_sim.v                 75,213 cells, without fill, antenna diodes, I/O
+netlist            boarfish.v                     every cell (128,864), supply pins connected
+simulation netlist boarfish_sim.v                 69,169 cells, without fill, antenna diodes, I/O
                                                   fillers, corner cells, supply pads and bond pads
 timing models      boarfish_MODE_CORNER.lib       func_a and func_b at slow, typ and fast, cell
                                                   ``boarfish`` in library ``boarfish_MODE_CORNER``
@@ -307,22 +317,35 @@ The views have these limits:
 
 * ``tx_clk`` is a forwarded clock and has no arc in the models, and the
   model writer leaves out path exceptions given with ``-to`` or
-  ``-through``, the transmit outputs' one-cycle hold multicycle among them. The transmit interface is therefore
-  timed with the signed-off constraints, never with the models.
+  ``-through``, the transmit outputs' one-cycle hold multicycle among them.
+  The transmit interface is therefore timed with the signed-off
+  constraints, never with the models.
 * The kit's extraction rules hold one process corner, so the three SPEF
   files carry the same parasitics, apart from rounding in a few dozen of
   their four million lines. The sign-off reported a different wire
-  capacitance at each corner (922, 824 and 725 pF). In the sessions that
-  wrote the models, the worst setup slack of func_a was +0.527 ns at the
-  slow corner against +0.131 ns at sign-off, +1.281 ns at the typical corner
-  against +1.280 ns, and the worst hold slack at the fast corner +0.199 ns
-  against +0.159 ns. Figures taken from the models are estimates.
+  capacitance at each corner (890, 794 and 699 pF on the layout of
+  9800f29). On the layout of 6cc6119, in the sessions that wrote the
+  models, the worst setup slack of func_a was +0.527 ns at the slow corner
+  against +0.131 ns at sign-off, +1.281 ns at the typical corner against
+  +1.280 ns, and the worst hold slack at the fast corner +0.199 ns against
+  +0.159 ns. Figures taken from the models are estimates.
 * No model is written for shift.
 
-On the sign-off layout of commit 6cc6119 ``make views`` took 46 s with four
-threads, 5 to 10 s for each timing model.
+On the sign-off layout of commit 9800f29 ``make views`` took 30 s with four
+threads, 3 to 7 s for each timing model.
 
 Open items
 ----------
 
-* PLACEHOLDER
+* The reference's falling edge starts the core clock, and the pad's falling
+  delay grows with the board's edge. Insertion meets 3.5 ns at the slowest
+  edge allowed (0.8 ns), with 0.07 ns to spare at the slow corner.
+* ``ref_sel`` must hold each value for 60 ns: a pulse of about 20 ns can
+  enable both sides of the switch and cut a phase of the core clock.
+* The kit's extra rules report the kit's bond pad against its own I/O cell
+  (Pad.d1R, Pad.kR, both recommended rules), see the runs record
+  ``drc-extra.rst``.
+* The metal fill is not in the SPEF views. Estimated net by net it costs
+  0.05 ns of setup on the worst path at the slow corner.
+* Capture (``test_mode`` 1, ``scan_en`` 0) is not constrained, and no
+  manufacturing test patterns exist.

@@ -659,6 +659,11 @@ pads: 24 pad sites of 81 um on the longest side need 2,585 um, while the core
 with its pad ring would need 2,572 um (the script keeps 40 um for the core
 ring).
 
+The outline was frozen with the RTL: 489 rows of 3,851 sites (a core of
+1,848.48 by 1,848.42 um) in a die of 2,585 um square, 6,682,225 um2. The
+floorplan script keeps it whatever the cell count does later and reports
+the utilization that results.
+
 In each column the SRAMs stack to 994.8 um. At 1,852 um of core height the
 floorplan script gives lane bands of 326.7 um and a spine of 283.2 um.
 
@@ -670,31 +675,37 @@ multiplexers to the registers must stay under 3.5 ns in each mode, and the
 core skew under 0.6 ns. Port registers of each clock stay within 300 ps of
 that clock's mean arrival, and the transmit registers and divider within
 100 ps of each other. The path at the slow corner in func_a, on the routed
-layout (clock report of the layout described in the runs records):
+layout, with the slowest board edge at the pad (clock report of the layout
+described in the runs records):
 
 ============================================= ==========
 stage                                         delay
 ============================================= ==========
-pad, falling transition                       0.87 ns
-wire from the north pads to the die centre    0.35 ns
-conditioning gate, switch and scan            0.47 ns
-multiplexer
-tree from the centre to the latest register   1.60 ns
+pad, falling transition, 0.8 ns board edge    1.21 ns
+four inverters from the north pads to the     0.28 ns
+die centre
+conditioning gate and switch                  0.27 ns
+scan multiplexer                              0.20 ns
+tree from the centre to the latest register   1.48 ns
 ============================================= ==========
 
 The core clock rises with the pad's falling transition (see Reference
-conditioning), so the conditioning lag is not in this path. ``scan_clk``
-enters from the south at about the same distance from the centre as the
-references from the north. The tree is built from the 8 and 16 drive
-buffers and inverters only, and the transmit registers and divider hang
-below one kept buffer in their region, so that the tree gives them one
-subtree.
+conditioning), so the conditioning lag is not in this path, but the pad's
+falling delay grows with the board's edge: with the constraints' board
+driver in place of the 0.8 ns edge it is about 0.35 ns shorter. Each
+reference crosses to the centre through four kept ``sg13g2_inv_16``, which
+make the two references' wires alike. ``scan_clk`` enters from the south at
+about the same distance from the centre as the references from the north.
+The tree is built from the 8 and 16 drive buffers and inverters only, and
+the transmit registers and divider hang below one kept buffer in their
+region, so that the tree gives them one subtree.
 
 The project's clock report (``make clock-report``) measures, in every mode
 at the slow, typical and fast corners, the arrival at every core clock sink
 from the clock pad's input pin, with the port nets left unextracted as in
-the sign-off's parasitics. Insertion is judged on the latest sink, and skew
-as the spread of the latest arrivals over all core sinks, SRAMs included.
+the sign-off's parasitics and the slowest board edge at the reference
+pads. Insertion is judged on the latest sink, and skew as the spread of the
+latest arrivals over all core sinks, SRAMs included.
 
 Transmit margin
 ~~~~~~~~~~~~~~~
