@@ -20,8 +20,10 @@ The two open items stand in ``signoff/pending``::
 DRC passed on the filled GDS. The sign-off command did not count 1,090
 markers inside the kit's cells where a bond pad meets its I/O cell
 (``Pad.fR_*``); the kit's deck run by hand also reports 12,624 off-grid
-Metal1 pin markers inside the east I/O cells, present before the fill as
-well, which the sign-off's deck selection does not report. Main figures from
+Metal1 pin markers, present before the fill as well, which the sign-off's
+deck selection does not report. This record first placed them in the east
+I/O cells; they lie in pin boxes of the kit's own output pad clamps and SRAM
+bit-line drivers (``drc-extra.rst``). Main figures from
 ``report.json`` (``runs/signoff.csv`` holds those that ``--record`` keeps):
 
 ================================== ===================================
