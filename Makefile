@@ -5,7 +5,7 @@ PLACED_DEF ?= build/flow/results/ihp-sg13g2/boarfish/base/3_place.def
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: lint test synth equiv equiv-route scan-flush reset-x switch-sim layout views pin-order own-checks floorplan-report layer-check clock-report early signoff clean clean-synth FORCE
+.PHONY: lint test synth equiv equiv-route scan-flush mutant-proofs reset-x switch-sim layout views pin-order own-checks floorplan-report layer-check clock-report early signoff clean clean-synth FORCE
 
 # A stage is rebuilt when the content of its inputs changes. Each stamp holds
 # the hashes of those inputs and is rewritten only when they differ, so its
@@ -43,6 +43,17 @@ equiv-route:
 # scan shift through every chain of the routed netlist
 scan-flush:
 	$(scan_flush_command)
+
+# formal runs on the surviving mutants, each with a broken input that must fail
+MUTANT_PROOFS := table_index_length update_engine_issue_class mac_array_group_last \
+  register_file_answer ring_bridge_answer ring_answer_error reset_control_release
+mutant-proofs:
+	mkdir -p build/formal
+	status=0; \
+	for proof in $(MUTANT_PROOFS); do \
+	  (cd tests/formal && sby -f -j 4 --prefix $(CURDIR)/build/formal/$$proof $$proof.sby) || status=1; \
+	done; \
+	exit $$status
 
 # constraints and taps on the placed design, all three modes
 early: $(PLACED_DEF)
