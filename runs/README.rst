@@ -29,6 +29,11 @@ run commit  stage reached       WNS (ns) TNS (ns) hold (ns) overflow DRC cells  
 14  (tree)  detailed route      n/a      n/a      n/a       n/a      0   n/a    n/a        conditioning at centre: insertion 3.723
 15  0ec9752 sign-off timing     +0.139   0        +0.013    n/a      0   n/a    n/a        transmit region: tx spread 0.070
 16  6cc6119 whole sign-off      +0.131   0        +0.159    n/a      0   75,148 1,177,137  seal ring and fill, hold margin 0.2; OPEN
+17  (tree)  detailed route      +0.313   0        +0.364    n/a      0   n/a    n/a        NAND clock entry: root 0.33 ns earlier, tree longer
+18  7155930 detailed route      +0.523   0        +0.472    n/a      0   n/a    n/a        transmit group kept, tree of 8 and 16 drives: 3.290
+19  (tree)  sign-off timing     -0.159   n/a      +0.102    n/a      0   n/a    n/a        0.8 ns board edge, kept reference inverters: 3.427
+20  2ed53fa sign-off timing     +0.348   0        +0.102    n/a      0   n/a    n/a        ECO setup to 0.65 ns, hold by endpoint class
+21  9800f29 whole sign-off      +0.348   0        +0.102    n/a      0   69,100 1,143,517  closing layout: PASS with --record, release PASS
 === ======= =================== ======== ======== ========= ======== === ====== ========== =============================================================
 
 Rows marked (tree) ran on the working tree between the commits around them;
@@ -37,7 +42,9 @@ is the router's total over-capacity count; detailed routing cleared it.
 
 Records of the runs that decided something: ``synthesis-lanes.rst``, ``place-first.rst``, ``place-spread.rst``,
 ``tree-first.rst``, ``route-first.rst``, ``route-hold.rst``,
-``signoff-first.rst``, ``signoff-second.rst``, ``tree-centre.rst``, ``signoff-third.rst`` and ``mutant-survivors.rst``. The slack of runs 11, 12, 15 and 16 and the
+``signoff-first.rst``, ``signoff-second.rst``, ``tree-centre.rst``, ``signoff-third.rst``,
+``mutant-survivors.rst``, ``layer-check.rst``, ``clock-entry.rst``, ``closure-paths.rst``,
+``switch-closing.rst``, ``drc-extra.rst`` and ``signoff-closing.rst``. The slack of runs 11, 12, 15 and 16 and the
 area of runs 11 and 16 are the sign-off command's (worst over modes and corners, hold at the fast
 corner); the other rows are the flow's.
 

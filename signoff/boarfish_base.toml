@@ -54,7 +54,7 @@ reason = "scan flops, chains, lockup latches and the test_mode gates in front of
 
 [[mutants.keep]]
 module = "reference_conditioner"
-reason = "its delay cells are its function: the stage only moves the rising edge by about 0.85 ns at the slow corner, which a zero-delay simulation cannot see; the closing switch simulation with delays judges it"
+reason = "its delay cells are its function: the stage only moves the core clock's falling edge, by about 0.8 ns at the slow corner, which a zero-delay simulation cannot see; the closing switch simulation with delays judges it"
 
 [[timing.macro_pin]]
 name = ["u_pad_tx_clk/pad", "u_pad_tx_frame/pad", "u_pad_tx_data_*/pad", "u_pad_ring_out/pad", "u_pad_ring_frame_out/pad", "u_pad_scan_out_*/pad"]
