@@ -28,7 +28,12 @@ set_keep_registers
 # carries the lane's name and the floorplan can keep the lane in its slot.
 set_keep_hierarchy mac_lane
 
-read_rtl -top boarfish [lsort [glob $root/rtl/*.v]]
+# the sources, or a patched copy of them for a functional ECO
+set rtl_dir $root/rtl
+if {[info exists ::env(SYNTH_RTL_DIR)]} {
+    set rtl_dir [file normalize $::env(SYNTH_RTL_DIR)]
+}
+read_rtl -top boarfish [lsort [glob $rtl_dir/*.v]]
 link_design boarfish
 
 # The clock switch, reference conditioning, clock muxes, clock gates and the
@@ -38,7 +43,11 @@ set placed [get_cells -hierarchical -filter {ref_name =~ sg13g2_*}]
 set_dont_touch $placed
 puts "kit cells held as placed: [llength $placed]"
 
-read_sdc $root/constraints/func_a.sdc
+set constraints_dir $root/constraints
+if {[info exists ::env(SYNTH_CONSTRAINTS_DIR)]} {
+    set constraints_dir [file normalize $::env(SYNTH_CONSTRAINTS_DIR)]
+}
+read_sdc $constraints_dir/func_a.sdc
 
 # The forwarded tx_clk passes the same pad type as the data, which cancels
 # the pad delay only once clocks are propagated. With ideal clocks the tx
