@@ -6,8 +6,10 @@ working concrete cases through it and recomputing its budgets. Every finding
 below has a failing case, and each fix is part of the Boarfish-LLRF
 Specification unless its row says that it is open. Rows 11 to 13 come from a
 second review of the fixed plan, rows 14 to 17 were found during
-implementation, and rows 18 to 22 come from a review of the redesigned clock
-entry, whose scope and results row 23 records. The last column names the
+implementation, rows 18 to 22 come from a review of the redesigned clock
+entry, whose scope and results row 23 records, and rows 24 to 31 come from
+a review of the release 1.1 request logic, whose scope and results row 32
+records. The last column names the
 testbench run or flow step that covers the case.
 
 .. list-table::
@@ -262,15 +264,17 @@ testbench run or flow step that covers the case.
        logic is that of the earlier switch, and neither the Interface document
        nor the Clock switch section says how long a new value must be held.
      - medium
-     - Open in the logic. The Interface document, the Clock switch section
-       and the integration notes require ``ref_sel`` to hold each new value
-       for at least 60 ns (three periods of each reference and margin), ask
-       the board to debounce a mechanical switch, and say that a shorter
-       pulse can cut a phase of the core clock. A request that cannot reverse
-       before its handshake completes would remove the case in the logic; the
-       request logic is unchanged.
-     - entry testbench of the review, ``ref_sel`` pulse sweep on the routed
-       layout at the slow corner, both edges
+     - Release 1.1 fixes it in the logic. Each side asks only while the other
+       side's whole hand-over chain (sample, confirm, settle and enable) is
+       clear, and confirms a cycle later only if the other side is still
+       clear, so at most one side holds a confirm, settle or enable (Clock
+       switch section). Release 1.0, whose request logic is unchanged,
+       requires ``ref_sel`` to hold each new value for at least 60 ns.
+     - formal exclusion proof (``make switch-proof``, which also fails on
+       release 1.0), routed ``ref_sel`` pulse sweep at three corners and both
+       edges (``make eco-switch-sweep``, and ``make switch-sweep-1-0``, which
+       records release 1.0's misses), testbench run ``switch`` (pulses during
+       traffic, fails on release 1.0)
    * - 22
      - The buffer that the layout places ahead of the transmit registers' clock
        pins and its output net were both named ``transmit_clock_branch``. The
@@ -320,3 +324,190 @@ testbench run or flow step that covers the case.
        the slow falling edge, metastability, which the simulator does not
        model, the SRAM enables during the pulses under reset, and changes of
        ``test_mode`` with the clocks running.
+   * - 24
+     - When both samples are set at once, the side whose next edge comes first
+       drops its sample. If the other side's next edge falls within the
+       register and crossing delay of that drop, its sample and confirm both
+       read the falling ``busy`` and can resolve apart (sample 0, confirm 1).
+       That side's ``busy`` then passes from sample to confirm on one edge
+       and, with its ``ask`` low, from confirm to settle on the next, with no
+       register steady across either edge, so it can dip. The Mutual
+       exclusion subsection states that the sample always holds through the
+       confirm's edge and that ``busy`` has no glitch, and the metastability
+       item states that either resolved value gives one of the listed cases.
+       None of the three holds here, and the RTL comment on the hold repeats
+       the claim. A timed model with slow-corner register delays found the
+       split once in 29,952 pulse runs. An interleaving model in which every
+       first-stage register in a set-up window takes either value and
+       ``busy`` may show any mix of its registers found such dips but no
+       state with both enables set, and no state in which both sides hold a
+       confirm, settle or enable. Exclusion therefore holds, but not for the
+       reason given.
+     - medium
+     - The Mutual exclusion subsection now rests exclusion on the invariant
+       that at most one side holds a confirm, settle or enable, and describes
+       the split and its dips. The formal proof lets every register that
+       samples the other side resolve either way on its own, so sample and
+       confirm may resolve apart. The metastability item and the RTL comment
+       follow.
+     - formal exclusion proof (``make switch-proof``)
+   * - 25
+     - The ``ref_sel`` waveforms subsection states that when both samples rise
+       within a set-up window of each other neither confirm can rise and both
+       samples fall. Each side reads the other at its own next edge, and these
+       edges are about 0.83 ns apart (8.518 less 7.692 ns), so the side with
+       the later edge often finds the other already dropped and confirms. In
+       the timed model with slow-corner delays 19 of 24,522 pulse runs set
+       both samples. In 13 of them the ``ref_b`` side confirmed, and in 6 both
+       dropped. Exclusion held in all, and the longest low phase was 42.3 ns
+       (5.5 periods of ``ref_a``). The stated limit of 75 ns is 5 periods of
+       ``ref_b`` and two of each reference, which is 75.01 ns.
+     - low
+     - The item now gives both outcomes, and the limit is derived again as
+       77.1 ns.
+     - routed pulse sweep (``make eco-switch-sweep``), which checks that
+       limit where both samples are set
+   * - 26
+     - The ``ref_sel`` waveforms subsection states that a pulse which the
+       outgoing sample sees but which ends before the outgoing enable falls
+       leaves that enable low for at most one cycle. In an RTL sweep of pulses
+       from 0.05 to 80 ns at 24 phases each, in both directions, the enable
+       stayed low for up to three periods (23.1 ns on ``ref_a``, 25.6 ns on
+       ``ref_b``). Once confirm or settle has emptied, the chain must refill
+       from sample before the enable can rise again. A pulse that ends after
+       the outgoing enable has fallen but before the incoming sample rises is
+       not listed. It leaves the outgoing enable low for up to four periods,
+       and the core clock's low phase reaches 4.5 periods (34.6 ns on
+       ``ref_a``, 38.3 ns on ``ref_b``). Both cases stay within the hand-over
+       bounds.
+     - low
+     - The item gives three periods, and a new item covers a pulse that ends
+       between the outgoing enable's fall and the incoming sample's rise.
+     - routed pulse sweep and testbench run ``switch``
+   * - 27
+     - The ``ref_sel`` waveforms subsection states that after a change to a
+       static reference the running side is not blocked when ``ref_sel``
+       returns, because the static side is not busy. That holds only if the
+       reference stopped before its sample rose. If the incoming reference
+       stops once its sample is set, or later in its chain, its side stays
+       busy and the side that ``ref_sel`` selects again can never ask. In an
+       RTL run ``ref_b`` stopped half a period after its sample rose, and
+       ``ref_a`` stayed off with ``rst_n`` high until ``rst_n`` was taken low
+       with ``ref_sel`` at 0. In release 1.0 each request was gated by the
+       other side's enable alone, so the running side started again. An
+       outgoing reference that stops while its chain empties blocks the other
+       side in the same way, which the subsection states only for a reference
+       that stops while it is selected.
+     - medium
+     - Open in the logic. The Clock switch section and the integration notes
+       now state that a reference that stops with any register of its chain
+       set blocks the other side until ``rst_n`` is low with ``ref_sel``
+       selecting the running reference, and that the board must apply that
+       reset when a reference is lost. Release 1.0 recovered here without a
+       reset.
+     - none in the project
+   * - 28
+     - The committed constraints bound only the release 1.0 crossings. In
+       func_a the case analysis on the enable outputs holds ``busy_a`` at 1,
+       but ``sample_b``, ``confirm_b`` and ``settle_b`` still reach the D pins
+       of ``sample_a`` and ``confirm_a`` through ``busy_b`` (the reverse in
+       func_b), and in shift the bound and the hold false path name the
+       enable registers alone. The timer therefore takes these paths between
+       ``ref_a`` and ``ref_b`` as synchronous, and the layout's repairs and the
+       sign-off act on requirements that the unrelated periods make up. The
+       exclusion argument and the bounds assume that a change of ``busy``
+       reaches the other side's D pins within a small part of a period, which
+       the Clock switch section does not state. In the timed model exclusion
+       held up to a crossing delay of 7.4 ns and failed at 8 ns, and from 3 ns
+       the low phases passed the section's bounds (42.3 ns against 38.5 ns).
+       A bound of one period, as the enables had in shift, is not enough.
+     - medium
+     - The patched constraints bound every path from a chain register or
+       enable of one side to the other side's sample and confirm by 2 ns of
+       plain delay with no hold check, in all three modes. The Clock switch
+       section states the bound as an assumption and includes it in its
+       figures. The routed paths take at most 1.28 ns at the slow corner.
+     - sign-off timing of the ECO layout in func_a, func_b and shift
+   * - 29
+     - The clock path cells are unchanged, but each conditioned reference net
+       now carries three register clock pins instead of two, and the ECO's
+       wires. At the slow corner the conditioning gate's falling delay grows
+       by about 1.4 ps/fF more than its rising delay, which shortens the low
+       phase that row 19 measured 46 ps above 3.4 ns for the fast board edge.
+       No switch simulation or clock report has been run on the ECO layout.
+     - medium
+     - ``make signoff`` runs the switch simulation, the clock report and the
+       pulse sweep on the ECO layout, and the ECO's sign-off proves its
+       netlist equal to the release 1.1 RTL and the synthesized netlist.
+     - ``make eco-switch-sim``, ``make eco-clock-report``,
+       ``make eco-switch-sweep``; the ECO sign-off's equiv and rtl checks
+   * - 30
+     - The bound from a ``ref_sel`` change to the outgoing enable's fall is
+       given as 4.5 outgoing periods and the longest low phase as 5 incoming
+       periods, each with one period added for a change that meets the
+       sample's set-up window. A change that the sample misses is taken on the
+       next edge, so the window adds its own width, not a period on top of the
+       full period already counted. Over 800 plain changes in RTL the longest
+       times were 3.5 and 4 periods (26.9 ns and 34.1 ns from ``ref_a`` to
+       ``ref_b``, 29.8 ns and 30.8 ns back). The table's figures follow from
+       4.5 and 5 periods, so the bounds hold with a period to spare, but the
+       stated reason for the extra period is wrong and the crossing delay of
+       row 28 is not included.
+     - low
+     - The bounds are now 3.5 and 4 periods plus the set-up window and the
+       crossing bound, with the longer low phases after pulses given
+       separately.
+     - routed pulse sweep; ``make eco-switch-sim``
+   * - 31
+     - The Interface document still requires each ``ref_sel`` value to hold
+       for 60 ns. The integration notes still describe release 1.0 (each
+       request gated by the other side's enable, a change complete within
+       three periods of each reference, the 60 ns rule among the open items),
+       whereas release 1.1 takes up to 3.5 periods of the old reference and 4
+       of the new one, and more after a double sample.
+     - low
+     - Both documents now follow the release 1.1 Clock switch section, with
+       the release 1.0 rule kept for that release.
+     - none (documents)
+   * - 32
+     - Review of the release 1.1 request logic against the Clock switch
+       section. Worked through: ``ref_sel`` pulses from 0.05 to 80 ns in both
+       directions (very short, around the hand-over, ending as the incoming
+       sample rises, during the incoming confirm and settle, just after the
+       incoming enable rises), plain changes at 400 phases, changes and short
+       pulses while ``rst_n`` is low, ``rst_n`` released at every point of a
+       hand-over, a change to a reference held low and held high, references
+       stopping during a hand-over, a first stage resolving late or to either
+       value, both samples set at once, glitches on ``busy``, a clear cut
+       short, reset release, scan, the bounds' arithmetic and the match
+       between the section and the RTL.
+     - record
+     - Findings are rows 24 to 31. Otherwise the logic behaved as specified.
+       No run set both enables or changed an enable while its reference was
+       high, and no phase of the core clock was shorter than the references'
+       own. A pulse that no outgoing edge saw had no effect, and a hand-over
+       that reached the incoming confirm always completed with the incoming
+       enable high for at least two periods. Under ``rst_n`` the unselected
+       side was cleared and the selected one started. In the interleaving
+       model no order of edges set both enables, including after a clear that
+       lowers any subset of one side's registers, and once ``ref_sel`` holds
+       no cycle keeps the selected side from starting. A metastable sample is
+       read by the other side at once, but there it is one more first-stage
+       input, and exclusion failed in the model only when a value stayed
+       unresolved for about a period, as the section assumes. The D logic
+       reads each asynchronous input once and ``busy`` is a monotone OR, so
+       the only hazards are those of row 24. When a clear is released only the
+       sample can load a 1, so a recovery violation is a marginal sample. The
+       chain registers are not on ``scan_clk`` in shift and stay off the scan
+       chains. The table's figures are right (4.5 x 8.518 = 38.3, 4.5 x 7.692
+       = 34.6, 5 x 7.692 = 38.5, 5 x 8.518 = 42.6 ns), and the register
+       table, ``ask``, ``busy`` and the clears match the RTL.
+     - a testbench written for the review and not committed, run with the
+       simulator on the release 1.1 RTL without delays and with the
+       references at 50% duty (on the release 1.0 RTL it reports 995 overlaps
+       and low phases down to 0.002 ns); an interleaving model and a timed
+       model with slow- and fast-corner register delays, neither committed.
+       Not run: the gate-level or routed switch simulation, the ECO layout,
+       timing, a formal proof. Not covered: metastability beyond the models,
+       duty-cycle error, jitter, OCV, and changes of ``test_mode`` with the
+       clocks running.

@@ -112,23 +112,32 @@ over the period. Its limits keep both phases at the core clock root at
 from the shortest root phases of the switch simulation at 50% (runs record
 ``switch-closing.rst``), shifted one to one by the duty error: for
 ``ref_a`` from both edge limits, for ``ref_b`` from the 0.8 ns edge with the
-fast edge's shift taken from ``ref_a`` (estimate). ``ref_sel`` must hold
-each new value for at least 60 ns.
+fast edge's shift taken from ``ref_a`` (estimate). In release 1.1
+``ref_sel`` may change at any time, for any length of time. Release 1.0
+requires each new value to hold for at least 60 ns.
 
 Reference switch
 ~~~~~~~~~~~~~~~~
 
 ``ref_sel`` at 0 selects ``ref_a`` and at 1 ``ref_b``, and it may change
-while the chip runs. Each reference synchronizes its own request, a side
-is enabled only after the other side's enable has fallen, and every enable
-changes while its own reference is low. No phase of the core clock is
-therefore shortened, and only its low phase is stretched while the change is
-under way. A change takes effect after at most three periods of the old
-reference and three of the new one, and both references must run until
-then. While ``rst_n`` is low the side that ``ref_sel`` does not select is
-cleared, so the selected reference alone starts the core clock. A change
-away from a reference that has already stopped therefore completes only
-under ``rst_n``. The switch is specified in the Boarfish-LLRF Specification,
+while the chip runs, at any time and for any length of time. Each side asks
+for its reference only while the other side's whole hand-over chain is
+clear, and confirms a cycle later, and every enable changes while its own
+reference is low. No waveform of ``ref_sel``, pulses of any width included,
+shortens a phase of the core clock, and only its low phase is stretched
+while a change is under way. The outgoing reference stops driving the core
+clock at most 4.5 of its periods after a change, and the core clock's low
+phase then lasts at most five periods of the incoming reference (38.5 ns to
+``ref_a``, 42.6 ns to ``ref_b``). Both references must run until the change
+completes. Release 1.0 has the same bounds only for ``ref_sel`` values held
+for 60 ns or more, and is not to be driven by a strap that may bounce. While ``rst_n`` is low the side that ``ref_sel`` does not select is
+cleared, so the selected reference alone starts the core clock. A
+reference that stops with any register of its hand-over chain set, while
+it is selected, while its side empties after a change, or after its side
+has started to take over, keeps the other side from starting. The board
+must then take ``rst_n`` low with ``ref_sel`` selecting the running
+reference, which clears the stopped side. Release 1.0 needed this reset
+only for a reference that stopped while selected. The switch is specified in the Boarfish-LLRF Specification,
 section Clock switch.
 
 =============================== ===================================================
@@ -340,8 +349,9 @@ Open items
 * The reference's falling edge starts the core clock, and the pad's falling
   delay grows with the board's edge. Insertion meets 3.5 ns at the slowest
   edge allowed (0.8 ns), with 0.07 ns to spare at the slow corner.
-* ``ref_sel`` must hold each value for 60 ns: a pulse of about 20 ns can
-  enable both sides of the switch and cut a phase of the core clock.
+* Release 1.0 only: ``ref_sel`` must hold each value for 60 ns, because a
+  pulse of 13 to 39 ns can enable both sides of the switch and cut a phase
+  of the core clock. Release 1.1 removes this requirement.
 * The kit's extra rules report the kit's bond pad against its own I/O cell
   (Pad.d1R, Pad.kR, both recommended rules), see the runs record
   ``drc-extra.rst``.

@@ -27,8 +27,8 @@ north ring_frame_in      in   ring frame strobe, sampled on rising ``ring_clk``
 north ring_out           out  ring data, launched on rising ``ring_clk``
 north ring_frame_out     out  ring frame strobe, launched on rising ``ring_clk``
 south ref_sel            in   strap, 0 selects ``ref_a`` and 1 ``ref_b``, may
-                              change while running, each value held 60 ns
-                              or more
+                              change at any time and for any length of time
+                              (release 1.0: each value held 60 ns or more)
 south rst_n              in   chip reset, active low, asynchronous
 south test_mode          in   1 in scan shift, every scanned register on
                               ``scan_clk``

@@ -115,42 +115,176 @@ Clock switch
 ~~~~~~~~~~~~
 
 The switch selects ``ref_a`` when ``ref_sel`` is 0 and ``ref_b`` when it is 1.
-The strap may change while the chip runs, but each new value must hold for
-at least 60 ns, three periods of each reference and margin, and the board
-must debounce a mechanical switch. A ``ref_sel`` pulse of about 20 ns can
-leave both enables set, because the request that it starts is still in the
-other side's synchronizer when the first side asks again, and the core
-clock then shows phases of about 1 ns.
+``ref_sel`` is asynchronous to both references and may change at any time,
+for any length of time, also while ``rst_n`` is low or while one reference
+is static. No waveform of ``ref_sel`` shortens a phase of the core clock.
+This section describes release 1.1. Release 1.0 differs only in its request
+logic (see Release 1.0 request logic below).
 
 The switch works on the conditioned references, whose rising edges are
 the pads' falling transitions. "Rising" and "low" below refer to the
 conditioned clocks.
 
-* Each side has a request, ``sel_a = ~ref_sel & ~enable_b`` and
-  ``sel_b = ref_sel & ~enable_a``, synchronized by two registers on the rising
-  edge of its own reference.
-* The synchronized request loads an enable register on the falling edge of the
-  same reference.
-* ``clk = (ref_a & enable_a) | (ref_b & enable_b)``, built from instantiated
-  kit cells as two levels of two-input NAND gates, so that synthesis keeps the
-  structure.
+Each side has a hand-over chain of four registers, all reset by the side's
+clear:
 
-A side is enabled only after the other side's enable has fallen, and every
-enable changes while its own reference is low. The output phases are
-therefore never shortened, and during a change only the low phase is
-stretched. A change of ``ref_sel``
-takes effect after at most three periods of the old reference and three of the
-new one. While ``rst_n`` is low, the synchronizer and enable of the side that
-``ref_sel`` does not select are cleared asynchronously, so the selected
-reference alone starts the core clock even when the other one is not running.
-If the cleared side was the running one, the core clock may end with a short
-pulse, which is harmless because every register on it is held in reset.
-The switch's registers stay on the references in test mode and are never
-scanned.
+========== ======================== =====================================================
+register   clock                    next value
+========== ======================== =====================================================
+sample     rising edge, own ref     ``ask | (sample & ~confirm & ~busy_other)``
+confirm    rising edge, own ref     ``sample & ~busy_other``
+settle     rising edge, own ref     ``confirm``
+enable     falling edge, own ref    ``settle``
+========== ======================== =====================================================
+
+with ``ask_a = ~ref_sel & ~busy_b`` and ``ask_b = ref_sel & ~busy_a``, and a
+side busy while any register of its chain is set
+(``busy = sample | confirm | settle | enable``). The output is
+``clk = (ref_a & enable_a) | (ref_b & enable_b)``, built from instantiated
+kit cells as two levels of two-input NAND gates, so that synthesis keeps the
+structure.
+
+Normal operation
+^^^^^^^^^^^^^^^^
+
+After a change of ``ref_sel`` the outgoing side's ``ask`` falls. Its chain
+empties one register a cycle, sample first, and its enable falls on a
+falling edge, so its last high phase is whole. While it empties, the
+outgoing side stays busy, so the incoming side does not ask. Once the
+outgoing enable has fallen, the incoming side asks on its next rising edge,
+confirms a cycle later if the outgoing side is still clear, and sets its
+enable on the falling edge after settle. Its first high phase is whole too,
+and the low phase of the core clock is stretched in between.
+
+The argument below assumes that a change of one side's ``busy`` reaches
+the other side's sample and confirm within a small part of a period. The
+timing constraints bound these paths by 2 ns (the crossing bound), and the
+figures below include it.
+
+======================================= ====================== ========== ==========
+interval, ``ref_sel`` held              bound                  ref_b to   ref_a to
+                                                               ref_a      ref_b
+======================================= ====================== ========== ==========
+``ref_sel`` change to the outgoing      3.5 outgoing periods,  31.8 ns    28.9 ns
+enable's fall                           set-up window and
+                                        crossing bound
+outgoing enable's fall to the incoming  4 incoming periods     32.8 ns    36.1 ns
+first rising edge (the low phase of     and crossing bound
+the core clock)
+======================================= ====================== ========== ==========
+
+The first bound is up to one period until the sample takes the change, then
+confirm, settle and half a period to the enable. The second is up to one
+period until the incoming sample sees the outgoing side clear, then confirm,
+settle, half a period to the enable and half a period to the first rising
+edge. A change that meets a sample's set-up window is taken on that edge or
+the next, which adds the window's width, not a period. After a ``ref_sel``
+pulse a low phase can be longer (see below), and no low phase of the core
+clock exceeds five periods of ``ref_b`` and the crossing bound (44.6 ns),
+except after both samples are set at once. The core clock's phases are
+measured at the root of the core tree, where the two references' entry
+paths differ by under 0.5 ns.
+
+Mutual exclusion
+^^^^^^^^^^^^^^^^
+
+At most one side holds a confirm, settle or enable register at any time,
+and the enables are therefore never set together. An enable is set only
+from its settle register, which is set only from its confirm register. A
+confirm rises only if the other side was not busy at that edge, and its own
+sample had been set a cycle earlier and was seen by the other side since.
+For the other side to confirm in turn, it must find this side not busy,
+which cannot happen while this side holds a confirm, settle or enable. Two
+confirms rising near the same time would need each side to find the other
+clear while each had already set its sample. This holds when the sample
+and confirm of one side resolve differently after sampling the same change
+of the other side's ``busy``, which is why the formal proof lets every
+register that samples the other side take either value when its input has
+just changed.
+
+The ``busy`` of a side is an OR of four registers. In a normal hand-over one
+of them holds its value across every edge, because the sample holds through
+the edge on which its confirm rises, so ``busy`` has no glitch. When both
+samples are set at once and one side's sample and confirm then resolve
+apart (sample 0, confirm 1), that side's ``busy`` passes from one register
+to the next on two edges with none steady, and it can dip for a moment.
+The other side may sample the dip, but only as the start of its own
+request, which its confirm checks again a cycle later, so the invariant
+above still holds. Every enable changes only on a falling edge of its own
+reference, while that reference is low.
+
+``ref_sel`` waveforms
+^^^^^^^^^^^^^^^^^^^^^
+
+* A pulse that no rising edge of the outgoing reference sees has no effect.
+* A pulse that the outgoing sample sees but that ends before the outgoing
+  enable falls: the outgoing side never stops being busy, so the incoming
+  side never asks. The outgoing side asks again and refills its chain from
+  the sample. Its enable may stay low for up to three periods, which
+  stretches one low phase of the core clock.
+* A pulse that ends after the outgoing enable has fallen but before the
+  incoming sample rises: the outgoing side starts again from its sample. Its
+  enable stays low for up to four periods, and the low phase reaches 4.5
+  periods.
+* A pulse that ends after the incoming sample has risen: a hand-over that
+  has started either completes or returns cleanly. If the incoming confirm
+  rises, the incoming side sets its enable for at least two full cycles and
+  then hands back. If it does not, because the outgoing side became busy
+  again, the incoming sample falls on its next edge, its enable never rises,
+  and the outgoing side asks again. Each low phase in between obeys the
+  bounds above.
+* Both samples set at once (``ref_sel`` changing just as both sides ask):
+  each side reads the other at its own next edge, and these edges differ.
+  Either the side with the later edge finds the other already dropped and
+  confirms, runs its enable for at least two cycles and hands back if
+  ``ref_sel`` does not select it, or both samples fall and the side that
+  ``ref_sel`` then selects asks again. The low phase is stretched by up to
+  two more periods of each reference (77.1 ns at most in all).
+* A change while ``rst_n`` is low: the chain of the side that ``ref_sel``
+  does not select is cleared asynchronously, and the selected side starts
+  as soon as the cleared side is no longer busy. A clear only lowers
+  registers, so it cannot set both enables. If the cleared side was the
+  running one, the core clock may end with a short high phase, which is
+  harmless because every register on it is held in reset.
+* A change while one reference is static: a change to a reference that
+  stopped before its sample rose empties the running side, and the core
+  clock then stops. When ``ref_sel`` returns, the running side is not
+  blocked (the static side is not busy) and starts again. A reference that
+  stops with any register of its chain set keeps its side busy, so the other
+  side cannot start: this is the case for a reference that stops while it is
+  selected, while its chain empties after a change, or after its sample has
+  risen during a hand-over. Only ``rst_n`` low with ``ref_sel`` selecting the
+  running reference clears the stopped side, and the board must apply that
+  reset when a reference is lost. Power-up with one reference static works
+  the same way: ``rst_n`` is low at power-up, and the side that ``ref_sel``
+  does not select is cleared.
+* A metastable first stage: sample samples ``ref_sel`` and the other side's
+  ``busy``, and confirm samples the other side's ``busy``. Each has a full
+  period to resolve before the next register of its chain takes it (confirm
+  and settle). Either resolved value, for each of the two independently,
+  gives one of the cases above. The enable register never samples an
+  asynchronous signal.
+
+While ``rst_n`` is low, the side that ``ref_sel`` does not select is held
+cleared, so the selected reference alone starts the core clock even when the
+other one is not running. The switch's registers stay on the references in
+test mode and are never scanned.
 
 In ``func_a`` the timing constraints hold ``enable_a`` at 1 and ``enable_b`` at
 0 by case analysis on the enable registers' outputs, and the reverse in
 ``func_b``.
+
+Release 1.0 request logic
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.0 has two synchronizer registers in place of sample, confirm and
+settle, with ``request_a = ~ref_sel & ~enable_b`` and ``request_b = ref_sel & ~enable_a``
+as their inputs. A side sees only the other side's enable, which trails the
+other side's request by two synchronizer stages. A ``ref_sel`` change that is
+reversed during a hand-over (pulses of about 20 ns) can therefore start both
+sides, and the core clock then shows phases of about 1 ns. Release 1.0
+requires each ``ref_sel`` value to hold for at least 60 ns. Release 1.1
+removes that requirement.
 
 Update schedule
 ---------------
