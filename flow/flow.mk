@@ -20,7 +20,7 @@ FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(SDC_FILE) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts route eco final gds views clock-report check layer-check picture clean FORCE
+.PHONY: floorplan place cts route eco final gds switch-eco views clock-report check layer-check picture clean FORCE
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 place: $(FLOW_RESULTS)/3_place.def
@@ -58,6 +58,7 @@ route_inputs = route_layers.tcl
 eco_inputs = eco.tcl
 eco_settings = $(ECO_SETUP_MARGIN)
 gds_inputs = finish_gds.py
+switch_eco_inputs = switch_eco.tcl switch_patch.py route_layers.tcl
 
 $(FLOW_WORK)/stamps/%.sha256: FORCE
 	@mkdir -p $(@D)
@@ -97,8 +98,9 @@ check: $(FLOW_RESULTS)/3_place.def
 	  --lef $(LAYOUT_LEFS)
 
 # signal and clock wiring on Metal1 to Metal5, top metal only at the pads
-layer-check: $(FLOW_RESULTS)/6_final.def
-	python3 $(PROJECT_ROOT)/flow/check_layers.py --def $< --lef $(LAYOUT_LEFS)
+LAYER_DEF ?= $(FLOW_RESULTS)/6_final.def
+layer-check: $(LAYER_DEF)
+	python3 $(PROJECT_ROOT)/flow/check_layers.py --def $(LAYER_DEF) --lef $(LAYOUT_LEFS)
 
 # units and data flow of the routed layout for the README, and the core
 # clock tree; openroad's offscreen save_image wrote no file here, so KLayout draws
@@ -165,6 +167,53 @@ $(FILLED_GDS): $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/stamps/gds.sha256
 	  $(FLOW_RESULTS)/6_final.gds $@ > $(FLOW_WORK)/finish_gds.log 2>&1 \
 	  || { tail -20 $(FLOW_WORK)/finish_gds.log; rm -f $@; exit 1; }
 
+# functional ECO of the clock switch on the released routed design
+# The patched RTL's netlist gives the new request logic. The ECO replaces
+# the old request cells in the routed database, legalizes the new cells in
+# free sites beside the switch and reroutes the nets whose pins changed.
+# Its result is the filled database of a flow variant of its own, from
+# which the flow's report and GDS stages and the seal ring and fill follow.
+ECO_VARIANT = switch_eco
+ECO_RESULTS = $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ECO_VARIANT)
+ECO_WORK = $(FLOW_WORK)/$(ECO_VARIANT)
+ECO_SYNTH ?= $(PROJECT_ROOT)/build/eco/synth/boarfish.v
+ECO_UNIT = u_controller.u_clock_switch
+ECO_GDS = $(ECO_RESULTS)/6_final_fill.gds
+switch-eco: $(ECO_GDS) $(ECO_RESULTS)/6_final.def
+
+$(ECO_WORK)/patch.tcl: $(ECO_SYNTH) $(PROJECT_ROOT)/flow/switch_patch.py
+	mkdir -p $(@D)
+	python3 $(PROJECT_ROOT)/flow/switch_patch.py --netlist $(ECO_SYNTH) --unit $(ECO_UNIT) --output $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_WORK)/patch.tcl $(FLOW_WORK)/stamps/switch_eco.sha256
+	mkdir -p $(ECO_RESULTS) $(ECO_WORK)
+	rm -f $(ECO_RESULTS)/6_*
+	ODB_FILE=$< PATCH_FILE=$(ECO_WORK)/patch.tcl ECO_UNIT=$(ECO_UNIT) ECO_FILE=$(ECO_WORK)/switch_eco.odb \
+	  PROJECT_ROOT=$(PROJECT_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) FILL_CELLS="$(FILL_CELLS)" \
+	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  DRC_FILE=$(ECO_WORK)/route_drc.rpt \
+	  $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/flow/switch_eco.tcl \
+	  > $(ECO_WORK)/switch_eco.log 2>&1 || { tail -30 $(ECO_WORK)/switch_eco.log; exit 1; }
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(ECO_WORK)/switch_eco.odb $@
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_final.odb
+	test -f $@ -a $@ -nt $< || ODB_FILE=$< DEF_FILE=$@ $(LAYOUT_TOOL) -exit $(PROJECT_ROOT)/flow/write_def.tcl
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def
+	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+
+$(ECO_GDS): $(ECO_RESULTS)/6_final.gds $(FLOW_WORK)/stamps/gds.sha256
+	$(or $(PYTHON_EXE),python3) $(PROJECT_ROOT)/flow/finish_gds.py --threads $(FLOW_THREADS) \
+	  $< $@ > $(ECO_WORK)/finish_gds.log 2>&1 \
+	  || { tail -20 $(ECO_WORK)/finish_gds.log; rm -f $@; exit 1; }
+
 # typical corner, for measurements and views only
 TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
@@ -172,11 +221,13 @@ TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 
 # the specification's clock targets in every mode at every corner
 CLOCK_ODB ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_CONSTRAINTS ?= $(PROJECT_ROOT)/constraints
+CLOCK_WORK ?= $(FLOW_WORK)/clocks
 clock-report:
 	SLOW_LIB_FILES="$(SLOW_LIB_FILES)" TYP_LIB_FILES="$(TYP_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
 	  python3 $(PROJECT_ROOT)/flow/check_clocks.py --run --tool $(LAYOUT_TOOL) --odb $(CLOCK_ODB) \
-	  --platform $(PLATFORM_DIR) --constraints $(PROJECT_ROOT)/constraints \
-	  --work $(FLOW_WORK)/clocks --jobs 3 --threads 4 --pending $(PROJECT_ROOT)/signoff/pending
+	  --platform $(PLATFORM_DIR) --constraints $(CLOCK_CONSTRAINTS) \
+	  --work $(CLOCK_WORK) --jobs 3 --threads 4 --pending $(PROJECT_ROOT)/signoff/pending
 
 # hand-off views: GDS, abstract, netlists and the signed-off constraints,
 # and parasitics and a timing model at each corner for each functional mode
