@@ -1,12 +1,11 @@
 include = "signoff/boarfish.limits.toml"
-design = "design.json"
+design = "$design"
 patience = 3
 
-[vars]
-layout = "build/flow/results/ihp-sg13g2/boarfish/base"
-
+# Each configuration that includes this file names its design description,
+# netlist, layout folder and constraints folder in [vars].
 [files]
-synth = "build/synth/boarfish.v"
+synth = "$synth"
 def = "$layout/6_final.def"
 gds = "$layout/6_final_fill.gds"
 
@@ -27,15 +26,15 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 [[mode]]
 name = "func_a"
-sdc = ["constraints/func_a.sdc"]
+sdc = ["$constraints/func_a.sdc"]
 
 [[mode]]
 name = "func_b"
-sdc = ["constraints/func_b.sdc"]
+sdc = ["$constraints/func_b.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["$constraints/shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -64,37 +63,6 @@ reason = "the board's 10 pF load exceeds the output pads' Liberty capacitance li
 # are read with the routed DEF.
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
-
-# clock-domain crossings and asynchronous inputs
-[[crossing]]
-scheme = "synchroniser"
-from = ["ref_sel"]
-reason = "the reference strap may change at any time; each reference's request synchronizer takes it"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_controller.u_elastic_buffer.free_gray", "u_controller.u_elastic_buffer.write_gray", "u_controller.u_reset_control.buffer_core_hold", "u_controller.u_reset_control.buffer_rx_settled", "u_controller.u_reset_control.soft_request", "u_controller.u_ring_bridge.answer_toggle", "u_controller.u_ring_bridge.request_toggle", "u_controller.u_update_engine.u_capture.done"]
-reason = "Gray pointers of the elastic buffer, the buffer reset handshake, the soft-reset request, the bridge's request and answer toggles and the capture done flag, each into a two-stage synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["ref_sel", "rst_n", "u_controller.u_reset_control.u_core_datapath.stage_2", "u_controller.u_ring_node.control[0]"]
-reason = "rst_n and the strap clear the clock switch's unselected side; rst_n, the core datapath reset and the ring's soft-reset bit assert resets asynchronously and release through reset synchronizers"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_controller.u_elastic_buffer.storage"]
-reason = "buffer entries are read only below the synchronized write pointer, and stay unchanged until the synchronized read pointer frees them"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_controller.u_ring_bridge.held_write", "u_controller.u_ring_bridge.held_wdata", "u_controller.u_ring_bridge.held_address"]
-reason = "the ring holds the access from its request toggle until the answer toggle returns; the core copies it one cycle after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_controller.u_ring_bridge.core_rdata", "u_controller.u_ring_bridge.core_error"]
-reason = "the core holds the answer from its answer toggle until the next request; the ring loads it after the synchronized toggle"
 
 [[allow]]
 what = "latch"
