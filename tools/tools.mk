@@ -124,6 +124,10 @@ $(SIMULATOR) sim -f $(KIT_MODELS) -nospecify $(SCAN_NETLIST) $(SCAN_DIR)/scan_ch
   tests/scan_flush_tb.sv --top scan_flush_tb --seed $(BENCH_SEED)
 endef
 
+# the RTL that the switch simulation and the reset check run beside the
+# routed netlist, the patched copy's for the switch ECO
+SIM_RTL_FILES ?= $(RTL_FILES)
+
 # reference switch and power-up on the routed netlist, with delays at three
 # corners
 # The RTL runs the same testbench first, without delays. A corner whose
@@ -198,9 +202,9 @@ rm -f $(SWITCH_DIR)/report_lines.txt $(foreach run,$(SWITCH_RUNS),$(SWITCH_DIR)/
 $(switch_report_lines)
 ODB_FILE=$(FINAL_ODB) NETLIST_FILE=$(SWITCH_DIR)/routed.v $(LAYOUT_TOOL) -exit flow/write_netlist.tcl \
   > $(SWITCH_DIR)/netlist.log 2>&1
-$(call switch_run,rtl,$(SWITCH_SIM) -f $(KIT_MODELS) $(RTL_FILES))
+$(call switch_run,rtl,$(SWITCH_SIM) -f $(KIT_MODELS) $(SIM_RTL_FILES))
 $(foreach run,$(SWITCH_POWERUPS),$(call switch_run,rtl_powerup_$(run),$(SWITCH_SIM) $(call switch_powerup,$(run)) \
-  -f $(KIT_MODELS) $(RTL_FILES)))
+  -f $(KIT_MODELS) $(SIM_RTL_FILES)))
 $(foreach corner,$(SWITCH_CORNERS),$(call switch_corner,$(corner)))
 python3 tests/switch_sim_check.py --dir $(SWITCH_DIR) --netlist $(SWITCH_DIR)/routed.v \
   --report-lines $(SWITCH_DIR)/report_lines.txt \
@@ -219,7 +223,7 @@ test -f $(FINAL_ODB)
 mkdir -p $(RESET_X_DIR)
 ODB_FILE=$(FINAL_ODB) NETLIST_FILE=$(RESET_X_DIR)/routed.v $(LAYOUT_TOOL) -exit flow/write_netlist.tcl \
   > $(RESET_X_DIR)/netlist.log 2>&1
-$(RESET_X_SIM) $(RTL_FILES)
+$(RESET_X_SIM) $(SIM_RTL_FILES)
 $(RESET_X_SIM) -nospecify $(RESET_X_DIR)/routed.v
 endef
 
