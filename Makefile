@@ -3,9 +3,10 @@ SDC_FILES := $(sort $(wildcard constraints/*))
 PLACED_DEF ?= build/flow/results/ihp-sg13g2/boarfish/base/3_place.def
 
 include tools/tools.mk
+include tools/switch_sweep.mk
 -include flow/flow.mk
 
-.PHONY: lint test synth equiv equiv-route scan-flush mutant-proofs reset-x switch-sim layout views pin-order own-checks floorplan-report layer-check clock-report early signoff clean clean-synth FORCE
+.PHONY: eco-sources eco-synth switch-eco eco-checks eco-layer-check eco-clock-report eco-scan-flush eco-reset-x eco-switch-sim eco-switch-sweep switch-sweep-1-0 switch-proof switch-sweep lint test synth equiv equiv-route scan-flush mutant-proofs reset-x switch-sim layout views pin-order own-checks floorplan-report layer-check clock-report early signoff clean clean-synth FORCE
 
 # A stage is rebuilt when the content of its inputs changes. Each stamp holds
 # the hashes of those inputs and is rewritten only when they differ, so its
@@ -71,10 +72,12 @@ switch-sim:
 layout: build/synth/boarfish.v
 	$(MAKE) -f flow/flow.mk FLOW_THREADS=8 final gds
 
-# hand-off views of the routed chip, built with it unless VIEWS_ODB names
-# another routed database
-views: $(if $(VIEWS_ODB),,layout)
-	$(MAKE) -f flow/flow.mk views
+# hand-off views of release 1.1, from the ECO's routed database, unless
+# VIEWS_ODB names another routed database
+ECO_ODB = build/flow/results/ihp-sg13g2/boarfish/switch_eco/6_final.odb
+views: $(if $(VIEWS_ODB),,switch-eco)
+	$(MAKE) -f flow/flow.mk views $(if $(VIEWS_ODB),,VIEWS_ODB=$(CURDIR)/$(ECO_ODB) \
+	  VIEWS_CONSTRAINTS=$(CURDIR)/$(ECO_SRC)/constraints VIEWS_DIR=$(CURDIR)/build/eco/views)
 
 # pin order tables of the integration notes, from the routed layout
 PIN_ORDER_DEF ?= $(FLOW_RESULTS)/6_final.def
@@ -93,13 +96,96 @@ layer-check:
 clock-report:
 	$(MAKE) -f flow/flow.mk clock-report
 
-# every check of the sign-off command on the rebuilt chip, then the own
-# checks, each run even if one before it fails
+# the own checks of release 1.1 on the ECO's routed database
+ECO_RTL = $(ECO_SRC)/rtl/*.v
+eco-checks: eco-layer-check eco-clock-report eco-scan-flush eco-reset-x eco-switch-sim eco-switch-sweep switch-sweep-1-0 switch-proof
+
+eco-layer-check:
+	$(MAKE) -f flow/flow.mk layer-check LAYER_DEF=$(CURDIR)/build/flow/results/ihp-sg13g2/boarfish/switch_eco/6_final.def
+
+eco-clock-report:
+	$(MAKE) -f flow/flow.mk clock-report CLOCK_ODB=$(CURDIR)/$(ECO_ODB) \
+	  CLOCK_CONSTRAINTS=$(CURDIR)/$(ECO_SRC)/constraints CLOCK_WORK=$(CURDIR)/build/eco/clocks
+
+eco-scan-flush:
+	$(MAKE) scan-flush ROUTED_ODB=$(ECO_ODB) SCAN_DIR=$(CURDIR)/build/eco/scan
+
+eco-reset-x:
+	$(MAKE) reset-x FINAL_ODB=$(ECO_ODB) RESET_X_DIR=build/eco/reset SIM_RTL_FILES="$(ECO_RTL)"
+
+eco-switch-sim:
+	$(MAKE) switch-sim FINAL_ODB=$(ECO_ODB) SWITCH_DIR=build/eco/switchsim SIM_RTL_FILES="$(ECO_RTL)"
+
+# formal proof of the clock switch, both references as free clocks: it must
+# pass on release 1.1's switch and fail on release 1.0's, each task with its
+# expected result, so an error or an undecided proof fails the target
+switch-proof: build/eco/src/patched
+	rm -rf build/formal_switch
+	mkdir -p build/formal_switch
+	cd tests/formal && sby -f -j 2 --prefix $(CURDIR)/build/formal_switch/clock_switch_exclusive clock_switch_exclusive.sby
+
+# ref_sel pulse sweep on the clock entry of a routed netlist, with delays at
+# each corner; release 1.0's is expected to fail and is recorded
+switch-sweep:
+	$(switch_sweep_command)
+
+# Release 1.0's switch must fail the same sweep, with both enables set at
+# every corner and edge; a run that cannot be judged is no such failure.
+SWEEP_1_0_DIR = build/sweep_1_0
+switch-sweep-1-0:
+	if $(MAKE) switch-sweep SWEEP_DIR=$(SWEEP_1_0_DIR); then echo "release 1.0 passed the sweep"; exit 1; fi
+	tail -1 $(SWEEP_1_0_DIR)/check.txt | grep -q '^SWITCH SWEEP FAILED'
+	! grep -q 'cannot be judged\|unparsed' $(SWEEP_1_0_DIR)/check.txt
+	for run in $(SWEEP_CORNERS); do \
+	  grep -q "^$$run miss: .*both enables set" $(SWEEP_1_0_DIR)/check.txt || { echo "no miss at $$run"; exit 1; }; \
+	done
+
+eco-switch-sweep:
+	$(MAKE) switch-sweep SWEEP_ODB=$(ECO_ODB) SWEEP_DIR=build/eco/sweep SWEEP_RTL_FILES="$(ECO_RTL)" \
+	  SWEEP_SDC=$(ECO_SRC)/constraints/func_a.sdc
+
+# every check of the sign-off command on the rebuilt chip and the own
+# checks, then the switch ECO of release 1.1 and its own checks, each run
+# even if one before it fails; the ECO's own sign-off configuration is
+# run after this
 signoff: layout
 	status=0; \
 	signoff run signoff/boarfish.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) switch-eco || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
+
+# functional ECO of the clock switch on the released routed layout
+# The patch changes the request logic of the clock switch, its crossing
+# constraints and the testbench in a copy of the sources; the released
+# sources stay as they are.
+ECO_PATCH = eco/switch_request.patch
+ECO_SRC = build/eco/src
+ECO_SYNTH = build/eco/synth/boarfish.v
+
+build/eco/inputs.sha256: FORCE
+	$(call update_stamp,$(RTL_FILES) $(SDC_FILES) $(sort $(wildcard tb/*)) $(ECO_PATCH))
+
+$(ECO_SRC)/patched: build/eco/inputs.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl constraints tb $(ECO_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	touch $@
+
+eco-sources: $(ECO_SRC)/patched
+
+build/eco/synth_inputs.sha256: $(ECO_SRC)/patched FORCE
+	$(call update_stamp,$(ECO_SRC)/rtl/*.v $(ECO_SRC)/constraints/* tools/synth.tcl)
+
+$(ECO_SYNTH): build/eco/synth_inputs.sha256
+	SYNTH_RTL_DIR=$(ECO_SRC)/rtl SYNTH_CONSTRAINTS_DIR=$(ECO_SRC)/constraints $(synth_command) $(dir $(ECO_SYNTH))
+
+eco-synth: $(ECO_SYNTH)
+
+switch-eco: layout $(ECO_SYNTH)
+	$(MAKE) -f flow/flow.mk FLOW_THREADS=8 switch-eco
 
 clean: clean-synth
 
