@@ -16,3 +16,20 @@ boarfish,setup_slack_ns,0.347748
 boarfish,synth_cells,56057
 boarfish,timed_endpoints,66903
 boarfish,wire_length_um,4.67686e+06
+boarfish-switch_eco,bench_latency_cycles,235
+boarfish-switch_eco,bench_update_cycles,252
+boarfish-switch_eco,cell_area_um2,1.14368e+06
+boarfish-switch_eco,core_area_um2,3.41677e+06
+boarfish-switch_eco,die_area_um2,6.68222e+06
+boarfish-switch_eco,drive_latency_over_interval,-17
+boarfish-switch_eco,excepted_endpoints,2010
+boarfish-switch_eco,exceptions,43
+boarfish-switch_eco,hold_slack_ns,0.101724
+boarfish-switch_eco,max_delays_ns,73.902
+boarfish-switch_eco,multicycles,3
+boarfish-switch_eco,period_ns,7.692
+boarfish-switch_eco,power_mw,58.3591
+boarfish-switch_eco,setup_slack_ns,0.34675
+boarfish-switch_eco,synth_cells,56026
+boarfish-switch_eco,timed_endpoints,66913
+boarfish-switch_eco,wire_length_um,4.67706e+06
