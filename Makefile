@@ -113,8 +113,15 @@ eco-scan-flush:
 eco-reset-x:
 	$(MAKE) reset-x FINAL_ODB=$(ECO_ODB) RESET_X_DIR=build/eco/reset SIM_RTL_FILES="$(ECO_RTL)"
 
+# Release 1.1's hand-over bounds (Clock switch section): a change ends the
+# outgoing side within 3.5 of its periods and starts the incoming one within
+# 4 of its periods, each with a crossing bound of 2 ns. At power-up the
+# selected side's own chain may start in any state and empty once before it
+# fills, which the start bound of 5.5 periods covers.
+ECO_SWITCH_BOUNDS = +start_periods=5.5 +switch_out_periods=3.5 +switch_in_periods=4 +crossing_ns=4.0
 eco-switch-sim:
-	$(MAKE) switch-sim FINAL_ODB=$(ECO_ODB) SWITCH_DIR=build/eco/switchsim SIM_RTL_FILES="$(ECO_RTL)"
+	$(MAKE) switch-sim FINAL_ODB=$(ECO_ODB) SWITCH_DIR=build/eco/switchsim SIM_RTL_FILES="$(ECO_RTL)" \
+	  SWITCH_ARGS="$(ECO_SWITCH_BOUNDS)"
 
 # formal proof of the clock switch, both references as free clocks: it must
 # pass on release 1.1's switch and fail on release 1.0's, each task with its

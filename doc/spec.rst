@@ -185,6 +185,11 @@ except after both samples are set at once. The core clock's phases are
 measured at the root of the core tree, where the two references' entry
 paths differ by under 0.5 ns.
 
+At power-up ``rst_n`` is low and the selected side's own chain may start in
+any state. It may set its enable for a cycle, empty and fill again, so the
+core clock runs steadily at the selected reference within 5.5 of its
+periods.
+
 Mutual exclusion
 ^^^^^^^^^^^^^^^^
 

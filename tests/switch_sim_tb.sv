@@ -113,7 +113,19 @@ module switch_sim_tb;
     bit    idle_switch = 1'b0;
     bit    powerup;
 
+    // The hand-over times of the switch under test, in periods of the
+    // references, release 1.0's by default; the ECO's run sets release
+    // 1.1's, which add a settle stage and the crossing bound.
+    real   start_periods = 4.0;
+    real   switch_out_periods = 3.0;
+    real   switch_in_periods = 3.0;
+    real   crossing_allowance = 0.0;
+
     initial begin
+        void'($value$plusargs("start_periods=%f", start_periods));
+        void'($value$plusargs("switch_out_periods=%f", switch_out_periods));
+        void'($value$plusargs("switch_in_periods=%f", switch_in_periods));
+        void'($value$plusargs("crossing_ns=%f", crossing_allowance));
         void'($value$plusargs("scenario=%s", scenario));
         void'($value$plusargs("strap=%d", strap));
         void'($value$plusargs("static_level=%d", static_level));
@@ -642,15 +654,16 @@ module switch_sim_tb;
         end_time = $realtime;
 
         // verdicts
-        judge_lock("start", 0.0, switches > 0 ? switch_time[0] : end_time, period_of(strap), 4.0 * period_of(strap) +
-                   PATH_ALLOWANCE, took);
+        judge_lock("start", 0.0, switches > 0 ? switch_time[0] : end_time, period_of(strap),
+                   start_periods * period_of(strap) + PATH_ALLOWANCE, took);
         $display("result start on %s %0.3f ns", name_of(strap), took);
         for (int index = 0; index < switches; index++) begin
             logic select_b;
             select_b = index % 2 == 0 ? ~1'(strap) : 1'(strap);
             judge_lock($sformatf("switch %0d", index + 1), switch_time[index],
                        index + 1 < switches ? switch_time[index + 1] : end_time, period_of(select_b),
-                       3.0 * (REF_A_PERIOD + REF_B_PERIOD) + PATH_ALLOWANCE, took);
+                       switch_out_periods * period_of(~select_b) + switch_in_periods * period_of(select_b) +
+                       crossing_allowance + PATH_ALLOWANCE, took);
             $display("result switch %0d %s to %s %0.3f ns", index + 1, name_of(~select_b), name_of(select_b), took);
         end
         if (!powerup && switches != 2)
