@@ -119,9 +119,10 @@ eco-reset-x:
 # selected side's own chain may start in any state and empty once before it
 # fills, which the start bound of 5.5 periods covers.
 ECO_SWITCH_BOUNDS = +start_periods=5.5 +switch_out_periods=3.5 +switch_in_periods=4 +crossing_ns=4.0
+ECO_SWITCH_CHECK = --start-periods 5.5 --switch-out-periods 3.5 --switch-in-periods 4 --crossing-ns 4.0
 eco-switch-sim:
 	$(MAKE) switch-sim FINAL_ODB=$(ECO_ODB) SWITCH_DIR=build/eco/switchsim SIM_RTL_FILES="$(ECO_RTL)" \
-	  SWITCH_ARGS="$(ECO_SWITCH_BOUNDS)"
+	  SWITCH_ARGS="$(ECO_SWITCH_BOUNDS)" SWITCH_CHECK_ARGS="$(ECO_SWITCH_CHECK)"
 
 # formal proof of the clock switch, both references as free clocks: it must
 # pass on release 1.1's switch and fail on release 1.0's, each task with its

@@ -10,7 +10,9 @@ PHASE_LIMIT = 3.4
 PATH_ALLOWANCE = 3.5
 TX_SETUP = 6.0
 TX_HOLD = 1.5
-SWITCH_LIMIT = 3 * (REF_A_PERIOD + REF_B_PERIOD) + PATH_ALLOWANCE
+# hand-over bounds in periods of the references, release 1.0's unless the
+# command line gives the switch's own
+BOUNDS = {"start_periods": 4.0, "switch_out_periods": 3.0, "switch_in_periods": 3.0, "crossing_ns": 0.0}
 PERIODS = {"ref_a": REF_A_PERIOD, "ref_b": REF_B_PERIOD}
 
 # good and short measurement frames each scenario sends
@@ -270,7 +272,7 @@ def judge_bench(result, found, unparsed):
     reference = "ref_b" if strap else "ref_a"
     start = only(found, "start")
     result["start"] = float(start["took"])
-    start_limit = 4 * PERIODS[reference] + PATH_ALLOWANCE
+    start_limit = BOUNDS["start_periods"] * PERIODS[reference] + PATH_ALLOWANCE
     if start["reference"] != reference:
         misses.append("the start was judged on %s" % start["reference"])
     if not 0.0 <= result["start"] <= start_limit:
@@ -285,8 +287,11 @@ def judge_bench(result, found, unparsed):
             misses.append("no update in flight at switch %s" % item["number"])
     result["switches"] = [float(item["took"]) for item in found["took"]]
     for index, value in enumerate(result["switches"]):
-        if not 0.0 <= value <= SWITCH_LIMIT:
-            misses.append("switch %d took %.3f ns, limit %.3f ns" % (index + 1, value, SWITCH_LIMIT))
+        old, new = plan[index] if index < len(plan) else ("ref_a", "ref_b")
+        limit = (BOUNDS["switch_out_periods"] * PERIODS[old] + BOUNDS["switch_in_periods"] * PERIODS[new]
+                 + BOUNDS["crossing_ns"] + PATH_ALLOWANCE)
+        if not 0.0 <= value <= limit:
+            misses.append("switch %d took %.3f ns, limit %.3f ns" % (index + 1, value, limit))
 
     tx = only(found, "tx")
     result.update(setup=float(tx["setup"]), hold=float(tx["hold"]))
@@ -362,7 +367,11 @@ def main():
     parser.add_argument("--report-lines", required=True, help="NAME=REGEX lines of the simulator's own reports")
     parser.add_argument("--plain", action="append", default=[], help="run without delays")
     parser.add_argument("--timed", action="append", default=[], help="NAME:min or NAME:max")
+    for name, value in BOUNDS.items():
+        parser.add_argument("--" + name.replace("_", "-"), type=float, default=value)
     arguments = parser.parse_args()
+    for name in BOUNDS:
+        BOUNDS[name] = getattr(arguments, name)
 
     runs = [(name, None) for name in arguments.plain]
     for item in arguments.timed:
