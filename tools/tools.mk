@@ -138,6 +138,7 @@ FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
 SWITCH_DIR ?= build/switchsim
 SWITCH_THREADS ?= 4
 SWITCH_ARGS ?=
+SWITCH_CHECK_ARGS ?=
 # Each corner runs with the slowest board edge at the reference pads and,
 # as slow-sharp and so on, with the fastest; power-up runs at the slowest.
 SWITCH_CORNERS ?= slow typ fast slow-sharp typ-sharp fast-sharp
@@ -206,7 +207,7 @@ $(call switch_run,rtl,$(SWITCH_SIM) -f $(KIT_MODELS) $(SIM_RTL_FILES))
 $(foreach run,$(SWITCH_POWERUPS),$(call switch_run,rtl_powerup_$(run),$(SWITCH_SIM) $(call switch_powerup,$(run)) \
   -f $(KIT_MODELS) $(SIM_RTL_FILES)))
 $(foreach corner,$(SWITCH_CORNERS),$(call switch_corner,$(corner)))
-python3 tests/switch_sim_check.py --dir $(SWITCH_DIR) --netlist $(SWITCH_DIR)/routed.v \
+python3 tests/switch_sim_check.py --dir $(SWITCH_DIR) --netlist $(SWITCH_DIR)/routed.v $(SWITCH_CHECK_ARGS) \
   --report-lines $(SWITCH_DIR)/report_lines.txt \
   $(foreach run,$(filter rtl%,$(SWITCH_RUNS)),--plain $(run)) \
   $(foreach run,$(filter-out rtl%,$(SWITCH_RUNS)),--timed $(run):$(SWITCH_DELAYS_$(firstword $(subst _, ,$(run)))))
