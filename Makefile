@@ -131,6 +131,8 @@ switch-proof: build/eco/src/patched
 	rm -rf build/formal_switch
 	mkdir -p build/formal_switch
 	cd tests/formal && sby -f -j 2 --prefix $(CURDIR)/build/formal_switch/clock_switch_exclusive clock_switch_exclusive.sby
+	test "$$(cut -d' ' -f1 build/formal_switch/clock_switch_exclusive_release_1_1/status)" = PASS
+	test "$$(cut -d' ' -f1 build/formal_switch/clock_switch_exclusive_release_1_0/status)" = FAIL
 
 # ref_sel pulse sweep on the clock entry of a routed netlist, with delays at
 # each corner; release 1.0's is expected to fail and is recorded

@@ -171,8 +171,9 @@ $(FILLED_GDS): $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/stamps/gds.sha256
 # The patched RTL's netlist gives the new request logic. The ECO replaces
 # the old request cells in the routed database, legalizes the new cells in
 # free sites beside the switch and reroutes the nets whose pins changed.
-# Its result is the filled database of a flow variant of its own, from
-# which the flow's report and GDS stages and the seal ring and fill follow.
+# Its result is the routed database of a flow variant of its own, from
+# which the flow's fill, report and GDS stages and the seal ring and fill
+# follow.
 ECO_VARIANT = switch_eco
 ECO_RESULTS = $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ECO_VARIANT)
 ECO_WORK = $(FLOW_WORK)/$(ECO_VARIANT)
@@ -186,22 +187,24 @@ $(ECO_WORK)/patch.tcl: $(ECO_SYNTH) $(PROJECT_ROOT)/flow/switch_patch.py
 	python3 $(PROJECT_ROOT)/flow/switch_patch.py --netlist $(ECO_SYNTH) --unit $(ECO_UNIT) --output $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_WORK)/patch.tcl $(FLOW_WORK)/stamps/switch_eco.sha256
+$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_WORK)/patch.tcl $(FLOW_WORK)/stamps/switch_eco.sha256
 	mkdir -p $(ECO_RESULTS) $(ECO_WORK)
-	rm -f $(ECO_RESULTS)/6_*
-	ODB_FILE=$< PATCH_FILE=$(ECO_WORK)/patch.tcl ECO_UNIT=$(ECO_UNIT) ECO_FILE=$(ECO_WORK)/switch_eco.odb \
+	rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_*
+	ODB_FILE=$(FLOW_RESULTS)/5_route.odb PATCH_FILE=$(ECO_WORK)/patch.tcl ECO_UNIT=$(ECO_UNIT) ECO_FILE=$(ECO_WORK)/switch_eco.odb \
 	  PROJECT_ROOT=$(PROJECT_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) FILL_CELLS="$(FILL_CELLS)" \
 	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  DRC_FILE=$(ECO_WORK)/route_drc.rpt \
 	  $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/flow/switch_eco.tcl \
 	  > $(ECO_WORK)/switch_eco.log 2>&1 || { tail -30 $(ECO_WORK)/switch_eco.log; exit 1; }
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(ECO_WORK)/switch_eco.odb $@
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
-	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+# The metal fill is placed again on the rerouted design, as the flow places
+# it on the released one: the released fill lay where the ECO's new wires
+# now run.
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
+	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_final.odb
 	test -f $@ -a $@ -nt $< || ODB_FILE=$< DEF_FILE=$@ $(LAYOUT_TOOL) -exit $(PROJECT_ROOT)/flow/write_def.tcl
