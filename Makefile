@@ -6,7 +6,7 @@ include tools/tools.mk
 include tools/switch_sweep.mk
 -include flow/flow.mk
 
-.PHONY: eco-sources eco-synth switch-eco eco-checks eco-layer-check eco-clock-report eco-scan-flush eco-reset-x eco-switch-sim eco-switch-sweep switch-sweep-1-0 switch-proof switch-sweep lint test synth equiv equiv-route scan-flush mutant-proofs reset-x switch-sim layout views pin-order own-checks floorplan-report layer-check clock-report early signoff clean clean-synth FORCE
+.PHONY: eco-sources eco-synth switch-eco eco-checks eco-layer-check eco-clock-report eco-scan-flush eco-reset-x eco-switch-sim eco-switch-sweep switch-sweep-1-0 switch-proof switch-sweep lint test synth equiv equiv-route scan-flush mutant-proofs reset-x switch-sim layout views views-1.0 pin-order own-checks floorplan-report layer-check clock-report early signoff clean clean-synth FORCE
 
 # A stage is rebuilt when the content of its inputs changes. Each stamp holds
 # the hashes of those inputs and is rewritten only when they differ, so its
@@ -72,12 +72,15 @@ switch-sim:
 layout: build/synth/boarfish.v
 	$(MAKE) -f flow/flow.mk FLOW_THREADS=8 final gds
 
-# hand-off views of release 1.1, from the ECO's routed database, unless
-# VIEWS_ODB names another routed database
+# hand-off views of release 1.1, from the ECO's routed database, and of
+# release 1.0 from the frozen layout
 ECO_ODB = build/flow/results/ihp-sg13g2/boarfish/switch_eco/6_final.odb
-views: $(if $(VIEWS_ODB),,switch-eco)
-	$(MAKE) -f flow/flow.mk views $(if $(VIEWS_ODB),,VIEWS_ODB=$(CURDIR)/$(ECO_ODB) \
-	  VIEWS_CONSTRAINTS=$(CURDIR)/$(ECO_SRC)/constraints VIEWS_DIR=$(CURDIR)/build/eco/views)
+views: switch-eco
+	$(MAKE) -f flow/flow.mk views VIEWS_ODB=$(CURDIR)/$(ECO_ODB) \
+	  VIEWS_CONSTRAINTS=$(CURDIR)/$(ECO_SRC)/constraints VIEWS_DIR=$(CURDIR)/build/eco/views
+
+views-1.0: layout
+	$(MAKE) -f flow/flow.mk views
 
 # pin order tables of the integration notes, from the routed layout
 PIN_ORDER_DEF ?= $(FLOW_RESULTS)/6_final.def
