@@ -146,12 +146,15 @@ switch-sweep:
 # every corner and edge; a run that cannot be judged is no such failure.
 SWEEP_1_0_DIR = build/sweep_1_0
 switch-sweep-1-0:
-	if $(MAKE) switch-sweep SWEEP_DIR=$(SWEEP_1_0_DIR); then echo "release 1.0 passed the sweep"; exit 1; fi
-	tail -1 $(SWEEP_1_0_DIR)/check.txt | grep -q '^SWITCH SWEEP FAILED'
-	! grep -q 'cannot be judged\|unparsed' $(SWEEP_1_0_DIR)/check.txt
+	mkdir -p $(SWEEP_1_0_DIR)
+	if $(MAKE) switch-sweep SWEEP_DIR=$(SWEEP_1_0_DIR) > $(SWEEP_1_0_DIR)/sweep.log 2>&1; then \
+	  echo "release 1.0 passed the sweep"; exit 1; fi
+	grep -q '^SWITCH SWEEP FAILED' $(SWEEP_1_0_DIR)/sweep.log
+	! grep -q 'cannot be judged\|unparsed' $(SWEEP_1_0_DIR)/sweep.log
 	for run in $(SWEEP_CORNERS); do \
-	  grep -q "^$$run miss: .*both enables set" $(SWEEP_1_0_DIR)/check.txt || { echo "no miss at $$run"; exit 1; }; \
+	  grep -q "^$$run miss: .*both enables set" $(SWEEP_1_0_DIR)/sweep.log || { echo "no miss at $$run"; exit 1; }; \
 	done
+	grep -c ' miss: ' $(SWEEP_1_0_DIR)/sweep.log
 
 eco-switch-sweep:
 	$(MAKE) switch-sweep SWEEP_ODB=$(ECO_ODB) SWEEP_DIR=build/eco/sweep SWEEP_RTL_FILES="$(ECO_RTL)" \
