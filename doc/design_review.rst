@@ -349,7 +349,10 @@ testbench run or flow step that covers the case.
        the split and its dips. The formal proof lets every register that
        samples the other side resolve either way on its own, so sample and
        confirm may resolve apart. The metastability item and the RTL comment
-       follow.
+       follow. The dip itself stays open in the logic: the proof treats
+       ``busy`` as free of glitches, and the section argues only that the
+       other side's next edge comes a period after it. One shared registered
+       copy of the other side's ``busy`` would remove it.
      - formal exclusion proof (``make switch-proof``)
    * - 25
      - The ``ref_sel`` waveforms subsection states that when both samples rise

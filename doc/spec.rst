@@ -213,9 +213,14 @@ the edge on which its confirm rises, so ``busy`` has no glitch. When both
 samples are set at once and one side's sample and confirm then resolve
 apart (sample 0, confirm 1), that side's ``busy`` passes from one register
 to the next on two edges with none steady, and it can dip for a moment.
-The other side may sample the dip, but only as the start of its own
-request, which its confirm checks again a cycle later, so the invariant
-above still holds. Every enable changes only on a falling edge of its own
+The dip follows the edge of the other side that caused the split by a few
+clock-to-output delays, and the other side's next edge, which could sample
+it, comes a period later. Only a register that takes most of a period to
+resolve could bring the two together, which the chain's resolution time
+excludes as it does for any synchronizer. The formal proof treats ``busy``
+as free of glitches and does not cover the dip. One shared registered copy
+of the other side's ``busy`` for sample and confirm would remove it;
+release 1.1 does not have one. Every enable changes only on a falling edge of its own
 reference, while that reference is low.
 
 ``ref_sel`` waveforms

@@ -25,7 +25,7 @@ boarfish-switch_eco,drive_latency_over_interval,-17
 boarfish-switch_eco,excepted_endpoints,2010
 boarfish-switch_eco,exceptions,43
 boarfish-switch_eco,hold_slack_ns,0.101724
-boarfish-switch_eco,max_delays_ns,73.902
+boarfish-switch_eco,max_delays_ns,75.902
 boarfish-switch_eco,multicycles,3
 boarfish-switch_eco,period_ns,7.692
 boarfish-switch_eco,power_mw,58.3591
