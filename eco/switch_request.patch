@@ -145,7 +145,7 @@
  
 --- a/tb/boarfish_tb.sv
 +++ b/tb/boarfish_tb.sv
-@@ -1505,6 +1505,79 @@
+@@ -1537,6 +1537,79 @@
          check_counters_exact("switch");
      endtask
  
@@ -225,7 +225,7 @@
      task automatic run_powerup();
          // power up on ref_a with ref_b static low
          ref_b_on = 1'b0;
-@@ -2012,7 +2085,11 @@
+@@ -2044,7 +2117,11 @@
              "resets_minimum": run_resets_minimum();
              "ring_traffic": run_ring_traffic();
              "limits": run_limits();

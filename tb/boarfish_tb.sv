@@ -6,6 +6,7 @@ module boarfish_tb;
     localparam real REF_B_PERIOD = 8.518;
     localparam real RING_PERIOD = 100.0;
     localparam real MIN_TX_PHASE = 6.8;
+    localparam real MAX_TX_LAG = 0.0005;
     localparam int MAX_FRAMES = 1024;
     localparam int MAX_WORDS = 128;
     localparam int HISTORY = 1024;
@@ -100,7 +101,13 @@ module boarfish_tb;
 
     task automatic fail(input string message);
         errors++;
-        $display("BENCH FAIL %0.3f ns: %s", $realtime, message);
+
+        // a monitor fails on every clock edge once a clock is wrong, so
+        // later failures are only counted to keep the log short
+        if (errors <= 100)
+            $display("BENCH FAIL %0.3f ns: %s", $realtime, message);
+        else if (errors == 101)
+            $display("BENCH FAIL %0.3f ns: further failures are counted only", $realtime);
     endtask
 
     // clocks
@@ -752,6 +759,31 @@ module boarfish_tb;
 
     always @(negedge rst_n) begin
         tx_last_edge = -1.0;
+    end
+
+    // tx_clk edges against the reference pins
+    real ref_a_fall = -1.0;
+    real ref_b_fall = -1.0;
+    real tx_lag_max = 0.0;
+    int  tx_lag_edges = 0;
+
+    always @(negedge ref_a) ref_a_fall = $realtime;
+    always @(negedge ref_b) ref_b_fall = $realtime;
+
+    // The cell models carry no delay, so a tx_clk edge lands in the time step
+    // of the reference fall that made it. The bound of half a 1 ps step
+    // admits that step alone. The later fall of the two is taken, so the
+    // check needs no model of the switch and holds with one reference static.
+    always @(tx_clk) begin
+        if (judging && rst_n) begin
+            real lag;
+            lag = $realtime - (ref_a_fall > ref_b_fall ? ref_a_fall : ref_b_fall);
+            tx_lag_edges++;
+            if (lag > tx_lag_max)
+                tx_lag_max = lag;
+            if (lag > MAX_TX_LAG)
+                fail($sformatf("tx_clk edge %0.3f ns after the last fall of ref_a or ref_b", lag));
+        end
     end
 
     // while rst_n is low the outputs are quiet
@@ -2021,6 +2053,10 @@ module boarfish_tb;
 
         $display("%0d drive frames checked, %0d frames seen, %0d cut, %0d unmatched in reset windows, %0.1f us",
                  drive_count, frame_count, cut_frames, stray_frames, $realtime / 1000.0);
+        $display("%0d tx_clk edges at most %0.4f ns after a reference fall, shortest margin %0.4f ns",
+                 tx_lag_edges, tx_lag_max, MAX_TX_LAG - tx_lag_max);
+        if (tx_lag_edges == 0)
+            fail("no tx_clk edge judged against the reference pins");
         if (errors == 0)
             $display("BENCH PASS");
         else
