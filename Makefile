@@ -136,6 +136,7 @@ switch-proof: build/eco/src/patched
 	cd tests/formal && sby -f -j 2 --prefix $(CURDIR)/build/formal_switch/clock_switch_exclusive clock_switch_exclusive.sby
 	test "$$(cut -d' ' -f1 build/formal_switch/clock_switch_exclusive_release_1_1/status)" = PASS
 	test "$$(cut -d' ' -f1 build/formal_switch/clock_switch_exclusive_release_1_0/status)" = FAIL
+	test "$$(cut -d' ' -f1 build/formal_switch/clock_switch_exclusive_release_1_1_dip/status)" = FAIL
 
 # ref_sel pulse sweep on the clock entry of a routed netlist, with delays at
 # each corner; release 1.0's is expected to fail and is recorded
