@@ -353,7 +353,9 @@ testbench run or flow step that covers the case.
        ``busy`` as free of glitches, and the section argues only that the
        other side's next edge comes a period after it. One shared registered
        copy of the other side's ``busy`` would remove it.
-     - formal exclusion proof (``make switch-proof``)
+     - formal exclusion proof (``make switch-proof``); its task
+       ``release_1_1_dip``, in which ``busy`` may dip, fails on edges of
+       the two references in close alternation, which the periods exclude
    * - 25
      - The ``ref_sel`` waveforms subsection states that when both samples rise
        within a set-up window of each other neither confirm can rise and both

@@ -218,7 +218,9 @@ clock-to-output delays, and the other side's next edge, which could sample
 it, comes a period later. Only a register that takes most of a period to
 resolve could bring the two together, which the chain's resolution time
 excludes as it does for any synchronizer. The formal proof treats ``busy``
-as free of glitches and does not cover the dip. One shared registered copy
+as free of glitches and does not cover the dip. A variant of the proof in
+which ``busy`` may dip fails, because its untimed model lets one side's
+edges fall close after the other's twice in a row. One shared registered copy
 of the other side's ``busy`` for sample and confirm would remove it;
 release 1.1 does not have one. Every enable changes only on a falling edge of its own
 reference, while that reference is low.

@@ -119,12 +119,13 @@ before when that input has just changed (a metastable first stage resolving
 either way). It asserts that the enables are never both set, and that each
 changes only while its reference is low or falls through its side's clear.
 
-=========== ================================================ ========
-task        result                                           wall
-=========== ================================================ ========
-release 1.1 PASS, k-induction (closes at depth 3, run at 20) 0.5 s
-release 1.0 FAIL in the basecase at step 5, as expected      0.4 s
-=========== ================================================ ========
+=============== ================================================ ========
+task            result                                           wall
+=============== ================================================ ========
+release 1.1     PASS, k-induction (closes at depth 3, run at 20) 0.5 s
+release 1.1 dip FAIL in the basecase at step 4, as expected      0.3 s
+release 1.0     FAIL in the basecase at step 5, as expected      0.4 s
+=============== ================================================ ========
 
 Release 1.0's counterexample needs no metastability: side A powers up
 with a request in its synchronizer and its enable clear, ``ref_sel``
@@ -135,6 +136,34 @@ induction needs the invariant that at most one side holds a confirm,
 settle or enable, asserted beside the two properties. Each assertion was
 seen to fail on a broken copy. The model treats the ``busy`` OR as free of
 glitches, so the dip of design review row 24 is not covered.
+
+The task ``release_1_1_dip`` (added after the release run, commit 8e3e641)
+maps each ``busy`` OR to a model that may read 0 for one step where one of
+its registers falls and none holds 1 across the step. A copy with the dip
+forced off passed by induction, so the mapping alone changes nothing.
+With the dip free it fails at step 4 with both sides holding a confirm:
+
+==== ===== =========== ======================================================
+step edge  ``ref_sel`` event
+==== ===== =========== ======================================================
+0          1           ``rst_n`` low for this step only; B, selected, holds
+                       settle from power-up
+1    B     0           B's settle falls as its sample rises: B's ``busy`` dips
+2    A     0           A reads the dip and sets its sample: both samples set
+3    B     1           B's sample reads A busy, its confirm the older value:
+                       sample 0, confirm 1, and B's ``busy`` dips
+4    A     0           A reads the dip and confirms
+==== ===== =========== ======================================================
+
+Each dip is read by the other side's edge in the very next step, and the
+split at step 3 needs B's edge just after A's edge of step 2. A's edges of
+steps 2 and 4 are then a period apart with B's edge close to both, which
+the 2 ns crossing bound and periods of 7.692 and 8.518 ns exclude, as the
+specification's Mutual exclusion subsection argues. The one-step reset is
+also shorter than the specification's 2 us minimum, in which B's chain
+settles while A is held cleared. The untimed model cannot express either
+bound, so ``make switch-proof`` requires this task to fail and the dip
+stays argued, not proved.
 
 Pulse sweep
 -----------
@@ -181,15 +210,21 @@ Open
 ----
 
 * The ``busy`` dip of design review row 24 rests on reasoning, not on the
-  proof.
+  proof. The proof task that lets ``busy`` dip fails on edge orders that
+  the periods exclude (Formal proof above).
 * A reference that stops with any register of its chain set blocks the
   other side until ``rst_n`` is low (design review row 27); release 1.0
   recovered without a reset.
 * The kit's extra rules were not run on the ECO's GDS.
-* The sign-off's mutant run on release 1.1 has one survivor that release
+* The sign-off's mutant run on release 1.1 had one survivor that release
   1.0's run did not list: ``ref_a`` inverted at the conditioning stage's
   input (controller.v line 71). It moves the core clock by half a reference
-  period against the pad. The bench judges tx_clk's phases but not their
-  place against the reference pins, so it does not see the move. A bench
-  check that tx_clk's edges fall on the selected reference's falling edges
-  at the pins would catch it; it was not written for this release.
+  period against the pad, and the bench judged tx_clk's phases but not
+  their place against the reference pins. After the release run the bench
+  gained that check (commit f523450): every tx_clk edge must fall in the
+  time step of a falling edge of ``ref_a`` or ``ref_b``. ``signoff run
+  signoff/boarfish_switch_eco.toml --only bench,mutants`` on that commit
+  passed the bench (19 of 19) and caught the mutant in the workload run;
+  mutants 90% (27 of 30), control mutants 85% (17 of 20), with the six
+  survivors of release 1.0 left (``mutant-survivors.rst``). On the mutant,
+  10 of the 12 bench runs fail; the two that run on ``ref_b`` cannot see it.
