@@ -35,6 +35,7 @@ run commit  stage reached       WNS (ns) TNS (ns) hold (ns) overflow DRC cells  
 20  2ed53fa sign-off timing     +0.348   0        +0.102    n/a      0   n/a    n/a        ECO setup to 0.65 ns, hold by endpoint class
 21  9800f29 whole sign-off      +0.348   0        +0.102    n/a      0   69,100 1,143,517  closing layout: PASS with --record, release PASS
 22  fad8135 switch ECO release  +0.347   0        +0.102    n/a      0   69,109 1,143,691  release 1.1 ECO: 30 passed, FAIL on record only
+23  8742a94 switch ECO release  +0.347   0        +0.102    n/a      0   69,109 1,143,691  release 1.1 again from a clean checkout: PASS, 31 passed
 === ======= =================== ======== ======== ========= ======== === ====== ========== =============================================================
 
 Rows marked (tree) ran on the working tree between the commits around them;
@@ -45,8 +46,8 @@ Records of the runs that decided something: ``synthesis-lanes.rst``, ``place-fir
 ``tree-first.rst``, ``route-first.rst``, ``route-hold.rst``,
 ``signoff-first.rst``, ``signoff-second.rst``, ``tree-centre.rst``, ``signoff-third.rst``,
 ``mutant-survivors.rst``, ``layer-check.rst``, ``clock-entry.rst``, ``closure-paths.rst``,
-``switch-closing.rst``, ``drc-extra.rst``, ``signoff-closing.rst`` and ``switch-eco.rst``. The slack of runs 11, 12, 15 and 16 and the
-area of runs 11 and 16 are the sign-off command's (worst over modes and corners, hold at the fast
+``switch-closing.rst``, ``drc-extra.rst``, ``signoff-closing.rst`` and ``switch-eco.rst``. The slack of runs 11, 12, 15, 16 and 21 to 23 and the
+area of runs 11, 16 and 21 to 23 are the sign-off command's (worst over modes and corners, hold at the fast
 corner); the other rows are the flow's.
 
 RTL freeze

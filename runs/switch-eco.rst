@@ -1,7 +1,7 @@
 Clock switch ECO and release 1.1
 ================================
 
-Run 22 in the table. Release 1.0's clock switch gated each side's request
+Runs 22 and 23 in the table. Release 1.0's clock switch gated each side's request
 only by the other side's enable register, which trails that side's request
 by two synchronizer stages. A ``ref_sel`` change reversed during a
 hand-over could therefore start both sides, and the core clock showed
@@ -25,7 +25,8 @@ changed, and runs the flow's fill, report and GDS steps on the result.
 ECO stage
 ---------
 
-From the stage's log in the release checkout::
+From the stage's log in the release checkout (commit 8742a94; the run of
+commit fad8135 printed the same)::
 
     switch eco: removing 8 cells: _42769_ _42770_ hold22832 hold22833
       u_controller.u_clock_switch.u_sync_{a,b}.stage_{1,2}$_DFF_PN0_
@@ -59,7 +60,8 @@ Before and after
 
 Release 1.0 from the closing sign-off (``signoff-closing.rst``), release
 1.1 from ``signoff run signoff/boarfish_switch_eco.toml --release`` in the
-clean checkout after ``make signoff``.
+clean checkout of commit 8742a94 after ``make signoff``. The earlier run on
+commit fad8135 gave the same figures.
 
 ========================== =============== ===============
 figure                     release 1.0     release 1.1
@@ -90,29 +92,37 @@ Setup in func_b and shift is now set by the switch's crossings, which the
 period in shift). DRC with seal ring and fill: 0 markers (the kit's 1,090
 Pad.fR markers of bond pad against I/O cell not counted). LVS 25 of 25,
 equivalence with the resynthesized netlist and the patched RTL passed,
-bench 19 of 19, coverage and mutants passed. Clock report on the ECO layout,
+bench 19 of 19, coverage 97.7% of lines and 95.2% of branches, mutants
+86.7% and control mutants 85%. Clock report on the ECO layout,
 slow corner, 0.8 ns edge: insertion 3.425 ns func_a (3.427 in release 1.0),
 3.436 func_b, 2.404 shift (2.411), core skew 0.219 ns and transmit spread
 0.006 ns as before.
 
-The release run ended::
+The first release run, on commit fad8135, ended ``SIGNOFF FAIL`` on
+``record`` alone: the sum of the constraints' maximum delays (75.902 ns)
+had been recorded as 73.902 by a run made before the crossing bound was
+tightened from 7.692 to 2 ns. The record was renewed with ``--only
+exceptions --record``. The release was then run again from the start, in a
+new clean checkout of commit 8742a94 with ``build/`` empty: ``make
+signoff`` ended with exit status 0 (release 1.0's sign-off ``SIGNOFF PASS``,
+30 passed, and every own check of both layouts passed), and the release
+run, started once the ECO layout was built, ended::
 
-    FAIL  record       18 of 19 items passed
-            fail max_delays_ns: 75.902, recorded as 73.902 (within 1.48)
-    SIGNOFF FAIL boarfish-switch_eco (not signed off): 30 passed;
-    failed: record; not applicable: rebuilt, levels, faults
-
-The configuration's record was written by a whole run made before the
-crossing bound was tightened from 7.692 to 2 ns, and the sum of the
-constraints' maximum delays moved with it. Every other check passed. The
-record's figure was renewed afterwards with ``--only exceptions --record``
-on the same build, but the release run was not repeated, so release 1.1 is
-not signed off at ``SIGNOFF PASS``.
+    PASS  frozen       7 of 7 items passed, 404 s
+    PASS  slack        63 of 63 items passed, 540 s
+    PASS  mutants      3 of 3 items passed, 1763 s
+    PASS  lvs          25 of 25 items passed, 2523 s
+    PASS  drc          3 of 3 items passed, 3580 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS boarfish-switch_eco: 31 passed; not applicable: rebuilt,
+    levels, faults
 
 Formal proof
 ------------
 
-``make switch-proof`` runs one SymbiYosys job with two tasks, both
+``make switch-proof`` runs one SymbiYosys job with two tasks in the
+release checkout (a third, below, came later), both
 references and ``ref_sel`` and ``rst_n`` free at every step. Every register
 that samples the other side or the strap may take its input of the step
 before when that input has just changed (a metastable first stage resolving
