@@ -22,6 +22,23 @@ hand below read them in full with the kit's recommended rules, which is
 where those two rules fire. Which of the two differences keeps them out of
 the sign-off's count was not looked into.
 
+Release 1.1
+-----------
+
+``signoff run signoff/boarfish_switch_eco_extra.toml --only drc`` ran on
+the ECO's filled GDS from the release checkout of commit 8742a94 (passed
+with ``-D layout=`` set to that checkout's ECO results folder), in 66
+minutes beside release 1.1's release run. Its checked GDS compared equal to
+the release run's with KLayout's ``strmcmp``::
+
+    PASS  drc          3 of 3 items passed, 3977 s
+            note: not counted: 1090 markers inside black boxes, where a bond pad
+            meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5,
+            Pad.fR_TM1, Pad.fR_TM2)
+
+The ECO added no marker: the count and kind of the uncounted markers are
+those of release 1.0.
+
 Runs by hand on the layout of 6cc6119
 -------------------------------------
 

@@ -225,7 +225,9 @@ Open
 * A reference that stops with any register of its chain set blocks the
   other side until ``rst_n`` is low (design review row 27); release 1.0
   recovered without a reset.
-* The kit's extra rules were not run on the ECO's GDS.
+* The kit's extra rules ran on the ECO's GDS only as ``--only drc`` with
+  ``signoff/boarfish_switch_eco_extra.toml`` (``drc-extra.rst``), not in
+  the release run, which leaves them out at this size.
 * The sign-off's mutant run on release 1.1 had one survivor that release
   1.0's run did not list: ``ref_a`` inverted at the conditioning stage's
   input (controller.v line 71). It moves the core clock by half a reference
