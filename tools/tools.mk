@@ -77,6 +77,7 @@ comma := ,
 # pads are compared as boxes and a constant on the port stops there.
 EQUIV_ROUTE_DIR ?= $(realpath build)/equiv_route
 ROUTED_ODB ?= $(FLOW_RESULTS)/5_route.odb
+EQUIV_STAGES ?= build/synth/stages
 SCAN_OFF = python3 tools/equiv_scan_off.py --output scan_out --pads 'u_pad_scan_out_\d+'
 
 define equiv_route_command
@@ -87,7 +88,7 @@ ODB_FILE=$(ROUTED_ODB) NETLIST_FILE=$(EQUIV_ROUTE_DIR)/in/routed.v \
 cp $(EQUIV_ROUTE_DIR)/in/routed.v $(EQUIV_ROUTE_DIR)/in/net.v
 $(SCAN_OFF) --tie-low u_pad_scan_en:p2c $(EQUIV_ROUTE_DIR)/in/net.v
 rm -rf $(EQUIV_ROUTE_DIR)/in/stages
-cp -r build/synth/stages $(EQUIV_ROUTE_DIR)/in/stages
+cp -r $(EQUIV_STAGES) $(EQUIV_ROUTE_DIR)/in/stages
 $(SCAN_OFF) $(EQUIV_ROUTE_DIR)/in/stages/*.v
 $(SYNTH_TOOL) ref --top boarfish $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
   --findings $(EQUIV_ROUTE_DIR)/in/ref.found -o $(EQUIV_ROUTE_DIR)/in/ref.v $(RTL_FILES)
