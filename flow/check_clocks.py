@@ -32,7 +32,7 @@ LIMITS = [
     ("tx_spread", 0.1, "tx group spread"),
     ("port_offset_worst", 0.3, "port registers"),
 ]
-# key of each limit in the pending list, as clock-report:KEY
+# key of each limit in the pending list, as clock-report-KEY
 PENDING_KEYS = {"insertion": "insertion", "core skew": "core_skew",
                 "tx group spread": "tx_spread", "port registers": "port_registers"}
 NUMBERS = [
@@ -57,6 +57,7 @@ def run_session(args, mode, corner):
         "ODB_FILE": str(Path(args.odb).resolve()),
         "MODE_SDC": str(Path(args.constraints) / f"{mode}.sdc"),
         "PLATFORM_DIR": args.platform,
+        "PROJECT_ROOT": str(Path(__file__).resolve().parent.parent),
         "SPEF_FILE": str(spef),
         "REPORT_FILE": str(report),
         "SINK_FILE": str(work / f"{mode}_{corner}_sinks.tsv"),
@@ -122,8 +123,8 @@ def read_pending(path):
         return rows
     for line in Path(path).read_text().splitlines():
         fields = line.split(None, 1)
-        if fields and fields[0].startswith("clock-report:"):
-            key = fields[0].split(":", 1)[1]
+        if fields and fields[0].startswith("clock-report-"):
+            key = fields[0][len("clock-report-"):]
             if key not in PENDING_KEYS.values():
                 print(f"ERROR unknown pending key {fields[0]}")
                 sys.exit(2)
@@ -147,6 +148,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--keep-spef", action="store_true")
     parser.add_argument("--pending", help="pending list; a listed miss is open, not failed")
+    parser.add_argument("--not-later-than", dest="reference",
+                        help="report folder of an earlier layout whose latest core sink this one may not pass")
     args = parser.parse_args()
 
     sessions = [(mode, corner) for mode in args.modes for corner in args.corners]
@@ -194,6 +197,13 @@ def main():
                     open_items.append((key, text))
                 else:
                     misses.append(text)
+        if args.reference:
+            earlier, found = read_report(Path(args.reference) / f"{mode}_{corner}.tsv", mode, corner)
+            problems += [f"reference {text}" for text in found]
+            if not found and values["insertion_late_max"][0] > earlier["insertion_late_max"][0]:
+                missed.append("later than reference")
+                misses.append(f"{mode} {corner}: latest core sink {values['insertion_late_max'][0]:.4f} ns, "
+                              f"later than {earlier['insertion_late_max'][0]:.4f} ns in {args.reference}")
         row = [mode, corner, f"{values['sinks'][0]:.0f}"]
         row += [f"{values[name][0]:.3f}" for name in (
             "root_arrival_late", "insertion_late_max", "insertion_late_mean", "insertion_early_max",
@@ -211,7 +221,7 @@ def main():
     for miss in misses:
         print(f"MISS  {miss}")
     for key in sorted(set(pending) - {key for key, _ in open_items}):
-        problems.append(f"pending row clock-report:{key} has no miss under it and must be removed")
+        problems.append(f"pending row clock-report-{key} has no miss under it and must be removed")
     for problem in problems:
         print(f"ERROR {problem}")
     for mode, corner in sessions:

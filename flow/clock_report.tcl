@@ -6,6 +6,7 @@ read_db $::env(ODB_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/cut_resistance.tcl
 
 # extracted wires
 # The extraction puts about 1.5 pF of the I/O cell's own pin metal on each
