@@ -6,7 +6,9 @@ include tools/tools.mk
 include tools/switch_sweep.mk
 -include flow/flow.mk
 
-.PHONY: eco-sources eco-synth switch-eco eco-checks eco-layer-check eco-clock-report eco-scan-flush eco-reset-x eco-switch-sim eco-switch-sweep switch-sweep-1-0 switch-proof switch-sweep lint test synth equiv equiv-route scan-flush mutant-proofs reset-x switch-sim layout views views-1.0 pin-order own-checks floorplan-report layer-check clock-report early signoff clean clean-synth FORCE
+.PHONY: power-eco power-checks power-layer-check power-clock-report power-scan-flush power-reset-x \
+  power-switch-sim power-switch-sweep power-equiv-route views-1.1 \
+  eco-sources eco-synth switch-eco eco-checks eco-layer-check eco-clock-report eco-scan-flush eco-reset-x eco-switch-sim eco-switch-sweep switch-sweep-1-0 switch-proof switch-sweep lint test synth equiv equiv-route scan-flush mutant-proofs reset-x switch-sim layout views views-1.0 pin-order own-checks floorplan-report layer-check clock-report early signoff clean clean-synth FORCE
 
 # A stage is rebuilt when the content of its inputs changes. Each stamp holds
 # the hashes of those inputs and is rewritten only when they differ, so its
@@ -72,10 +74,16 @@ switch-sim:
 layout: build/synth/boarfish.v
 	$(MAKE) -f flow/flow.mk FLOW_THREADS=8 final gds
 
-# hand-off views of release 1.1, from the ECO's routed database, and of
-# release 1.0 from the frozen layout
+# hand-off views of release 1.2, from the power ECO's routed database, of
+# release 1.1 from the switch ECO's and of release 1.0 from the frozen
+# layout
 ECO_ODB = build/flow/results/ihp-sg13g2/boarfish/switch_eco/6_final.odb
-views: switch-eco
+POWER_ODB = build/flow/results/ihp-sg13g2/boarfish/power_eco/6_final.odb
+views: power-eco
+	$(MAKE) -f flow/flow.mk views VIEWS_ODB=$(CURDIR)/$(POWER_ODB) \
+	  VIEWS_CONSTRAINTS=$(CURDIR)/$(ECO_SRC)/constraints VIEWS_DIR=$(CURDIR)/build/power_eco/views
+
+views-1.1: switch-eco
 	$(MAKE) -f flow/flow.mk views VIEWS_ODB=$(CURDIR)/$(ECO_ODB) \
 	  VIEWS_CONSTRAINTS=$(CURDIR)/$(ECO_SRC)/constraints VIEWS_DIR=$(CURDIR)/build/eco/views
 
@@ -162,15 +170,17 @@ eco-switch-sweep:
 	  SWEEP_SDC=$(ECO_SRC)/constraints/func_a.sdc
 
 # every check of the sign-off command on the rebuilt chip and the own
-# checks, then the switch ECO of release 1.1 and its own checks, each run
-# even if one before it fails; the ECO's own sign-off configuration is
-# run after this
+# checks, then the switch ECO of release 1.1 and the power ECO of release
+# 1.2 with their own checks, each run even if one before it fails; the
+# ECOs' own sign-off configurations are run after this
 signoff: layout
 	status=0; \
 	signoff run signoff/boarfish.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) switch-eco || status=1; \
 	$(MAKE) -k eco-checks || status=1; \
+	$(MAKE) power-eco || status=1; \
+	$(MAKE) -k power-checks || status=1; \
 	exit $$status
 
 # functional ECO of the clock switch on the released routed layout
@@ -203,6 +213,45 @@ eco-synth: $(ECO_SYNTH)
 
 switch-eco: layout $(ECO_SYNTH)
 	$(MAKE) -f flow/flow.mk FLOW_THREADS=8 switch-eco
+
+# power recovery of release 1.2 on release 1.1's routed layout
+power-eco: switch-eco
+	$(MAKE) -f flow/flow.mk FLOW_THREADS=8 power-eco
+
+# the own checks of release 1.2 on the power ECO's routed database
+# Its clock report holds every mode and corner to release 1.1's latest
+# core sink, from the switch ECO's clock report.
+POWER_DEF = build/flow/results/ihp-sg13g2/boarfish/power_eco/6_final.def
+power-checks: power-layer-check power-clock-report power-scan-flush power-reset-x power-switch-sim \
+  power-switch-sweep power-equiv-route
+
+power-layer-check:
+	$(MAKE) -f flow/flow.mk layer-check LAYER_DEF=$(CURDIR)/$(POWER_DEF)
+
+power-clock-report:
+	test -d build/eco/clocks || $(MAKE) eco-clock-report
+	$(MAKE) -f flow/flow.mk clock-report CLOCK_ODB=$(CURDIR)/$(POWER_ODB) \
+	  CLOCK_CONSTRAINTS=$(CURDIR)/$(ECO_SRC)/constraints CLOCK_WORK=$(CURDIR)/build/power_eco/clocks \
+	  CLOCK_REFERENCE=$(CURDIR)/build/eco/clocks
+
+power-scan-flush:
+	$(MAKE) scan-flush ROUTED_ODB=$(POWER_ODB) SCAN_DIR=$(CURDIR)/build/power_eco/scan
+
+power-reset-x:
+	$(MAKE) reset-x FINAL_ODB=$(POWER_ODB) RESET_X_DIR=build/power_eco/reset SIM_RTL_FILES="$(ECO_RTL)"
+
+power-switch-sim:
+	$(MAKE) switch-sim FINAL_ODB=$(POWER_ODB) SWITCH_DIR=build/power_eco/switchsim SIM_RTL_FILES="$(ECO_RTL)" \
+	  SWITCH_ARGS="$(ECO_SWITCH_BOUNDS)" SWITCH_CHECK_ARGS="$(ECO_SWITCH_CHECK)"
+
+power-switch-sweep:
+	$(MAKE) switch-sweep SWEEP_ODB=$(POWER_ODB) SWEEP_DIR=build/power_eco/sweep SWEEP_RTL_FILES="$(ECO_RTL)" \
+	  SWEEP_SDC=$(ECO_SRC)/constraints/func_a.sdc
+
+# the routed netlist against release 1.1's RTL, scan held off
+power-equiv-route: $(ECO_SYNTH)
+	$(MAKE) equiv-route ROUTED_ODB=$(POWER_ODB) EQUIV_ROUTE_DIR=$(realpath build)/power_eco/equiv \
+	  RTL_FILES="$(ECO_RTL)" EQUIV_STAGES=$(dir $(ECO_SYNTH))stages
 
 clean: clean-synth
 

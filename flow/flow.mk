@@ -20,7 +20,7 @@ FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(SDC_FILE) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts route eco final gds switch-eco views clock-report check layer-check picture clean FORCE
+.PHONY: floorplan place cts route eco final gds switch-eco power-eco views clock-report check layer-check picture clean FORCE
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 place: $(FLOW_RESULTS)/3_place.def
@@ -59,6 +59,8 @@ eco_inputs = eco.tcl
 eco_settings = $(ECO_SETUP_MARGIN)
 gds_inputs = finish_gds.py
 switch_eco_inputs = switch_eco.tcl switch_patch.py route_layers.tcl
+power_eco_inputs = power_eco.tcl power_timing.tcl power_eco_check.tcl cut_resistance.tcl route_layers.tcl
+power_eco_settings = $(POWER_ECO_SETUP_FLOOR) $(POWER_ECO_HOLD_FLOOR) $(POWER_ECO_LEAF_SLEW)
 
 $(FLOW_WORK)/stamps/%.sha256: FORCE
 	@mkdir -p $(@D)
@@ -217,6 +219,77 @@ $(ECO_GDS): $(ECO_RESULTS)/6_final.gds $(FLOW_WORK)/stamps/gds.sha256
 	  $< $@ > $(ECO_WORK)/finish_gds.log 2>&1 \
 	  || { tail -20 $(ECO_WORK)/finish_gds.log; rm -f $@; exit 1; }
 
+# power recovery on release 1.1's routed design
+# The core clock's leaf buffers are resized in place where their branch
+# arrives early, with the function, the trunk and every other cell as they
+# are. No leaf's latest sink may pass the latest sink of release 1.1 in any
+# mode at any corner, and a path under a floor may not lose slack. The
+# session times every corner on its own extraction, scaled as the
+# sign-off's maximum and minimum RC and with the technology LEF's via
+# resistance, and read release 1.1's worst setup as +0.30 ns and its worst
+# hold as +0.10 ns, where the sign-off reads +0.347 and +0.102. The setup
+# floor keeps every path within 0.35 ns of the release's 0.30 ns setup goal
+# as it is, so the fill coupling estimate and the record band keep their
+# margin. Leaf slew stays under 0.2 ns at the slow corner, about 0.13 ns at
+# the typical one, where a clock pin may see 0.15 ns.
+POWER_ECO_VARIANT = power_eco
+POWER_ECO_RESULTS = $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(POWER_ECO_VARIANT)
+POWER_ECO_WORK = $(FLOW_WORK)/$(POWER_ECO_VARIANT)
+POWER_ECO_CONSTRAINTS ?= $(PROJECT_ROOT)/build/eco/src/constraints
+POWER_ECO_GDS = $(POWER_ECO_RESULTS)/6_final_fill.gds
+POWER_ECO_SETUP_FLOOR ?= 0.65
+POWER_ECO_HOLD_FLOOR ?= 0.12
+POWER_ECO_LEAF_SLEW ?= 0.2
+power-eco: $(POWER_ECO_GDS) $(POWER_ECO_RESULTS)/6_final.def
+POWER_ECO_ENV = CONSTRAINTS_DIR=$(POWER_ECO_CONSTRAINTS) ECO_MODES="$(TIMING_MODES)" \
+  KEEP_FILE=$(POWER_ECO_WORK)/kept_parents.txt \
+  POWER_ECO_SETUP_FLOOR=$(POWER_ECO_SETUP_FLOOR) POWER_ECO_HOLD_FLOOR=$(POWER_ECO_HOLD_FLOOR) \
+  POWER_ECO_LEAF_SLEW=$(POWER_ECO_LEAF_SLEW) PROJECT_ROOT=$(PROJECT_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) \
+  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" TYP_LIB_FILES="$(TYP_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)"
+
+# The routed result is timed again on its own extraction. Where a rerouted
+# parent net pushes a leaf late or a path under its floor, the next attempt
+# keeps that net's leaves and wires as they are.
+POWER_ECO_ATTEMPTS = 3
+$(POWER_ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/6_final.odb $(FLOW_WORK)/stamps/power_eco.sha256
+	mkdir -p $(POWER_ECO_RESULTS) $(POWER_ECO_WORK)
+	rm -f $(POWER_ECO_RESULTS)/5_* $(POWER_ECO_RESULTS)/6_* $(POWER_ECO_WORK)/kept_parents.txt
+	for attempt in $$(seq $(POWER_ECO_ATTEMPTS)); do \
+	  ODB_FILE=$(ECO_RESULTS)/5_route.odb $(POWER_ECO_ENV) FILL_CELLS="$(FILL_CELLS)" \
+	    MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	    SPEF_FILE=$(POWER_ECO_WORK)/power_eco.spef BASELINE_FILE=$(POWER_ECO_WORK)/baseline.tcl \
+	    DRC_FILE=$(POWER_ECO_WORK)/route_drc.rpt ECO_FILE=$(POWER_ECO_WORK)/power_eco.odb \
+	    $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/flow/power_eco.tcl \
+	    > $(POWER_ECO_WORK)/power_eco_$$attempt.log 2>&1 \
+	    || { tail -30 $(POWER_ECO_WORK)/power_eco_$$attempt.log; exit 1; }; \
+	  if ODB_FILE=$(POWER_ECO_WORK)/power_eco.odb $(POWER_ECO_ENV) \
+	      SPEF_FILE=$(POWER_ECO_WORK)/routed.spef BASELINE_FILE=$(POWER_ECO_WORK)/baseline.tcl \
+	      SIZES_FILE=$(POWER_ECO_WORK)/leaf_sizes.tsv \
+	      $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/flow/power_eco_check.tcl \
+	      > $(POWER_ECO_WORK)/power_eco_check_$$attempt.log 2>&1; then \
+	    cp $(ECO_RESULTS)/5_route.sdc $(POWER_ECO_RESULTS)/5_route.sdc; \
+	    cp $(POWER_ECO_WORK)/power_eco.odb $@; \
+	    exit 0; \
+	  fi; \
+	  tail -3 $(POWER_ECO_WORK)/power_eco_check_$$attempt.log; \
+	done; \
+	echo "power eco: the routed layout breaks the rules after $(POWER_ECO_ATTEMPTS) attempts"; \
+	exit 1
+
+$(POWER_ECO_RESULTS)/6_final.odb: $(POWER_ECO_RESULTS)/5_route.odb
+	$(FLOW_MAKE) FLOW_VARIANT=$(POWER_ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(POWER_ECO_RESULTS)/6_final.def: $(POWER_ECO_RESULTS)/6_final.odb
+	test -f $@ -a $@ -nt $< || ODB_FILE=$< DEF_FILE=$@ $(LAYOUT_TOOL) -exit $(PROJECT_ROOT)/flow/write_def.tcl
+
+$(POWER_ECO_RESULTS)/6_final.gds: $(POWER_ECO_RESULTS)/6_final.odb $(POWER_ECO_RESULTS)/6_final.def
+	$(FLOW_MAKE) FLOW_VARIANT=$(POWER_ECO_VARIANT) do-gds
+
+$(POWER_ECO_GDS): $(POWER_ECO_RESULTS)/6_final.gds $(FLOW_WORK)/stamps/gds.sha256
+	$(or $(PYTHON_EXE),python3) $(PROJECT_ROOT)/flow/finish_gds.py --threads $(FLOW_THREADS) \
+	  $< $@ > $(POWER_ECO_WORK)/finish_gds.log 2>&1 \
+	  || { tail -20 $(POWER_ECO_WORK)/finish_gds.log; rm -f $@; exit 1; }
+
 # typical corner, for measurements and views only
 TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
@@ -230,7 +303,8 @@ clock-report:
 	SLOW_LIB_FILES="$(SLOW_LIB_FILES)" TYP_LIB_FILES="$(TYP_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
 	  python3 $(PROJECT_ROOT)/flow/check_clocks.py --run --tool $(LAYOUT_TOOL) --odb $(CLOCK_ODB) \
 	  --platform $(PLATFORM_DIR) --constraints $(CLOCK_CONSTRAINTS) \
-	  --work $(CLOCK_WORK) --jobs 3 --threads 4 --pending $(PROJECT_ROOT)/signoff/pending
+	  --work $(CLOCK_WORK) --jobs 3 --threads 4 --pending $(PROJECT_ROOT)/signoff/pending \
+	  $(if $(CLOCK_REFERENCE),--not-later-than $(CLOCK_REFERENCE))
 
 # hand-off views: GDS, abstract, netlists and the signed-off constraints,
 # and parasitics and a timing model at each corner for each functional mode
