@@ -43,11 +43,16 @@ SRAMs' fast view is characterized at -55 C.
 Power
 ~~~~~
 
-The sign-off run of commit 9800f29 reported 58.3 mW for the testbench's
-workload at 130 MHz, with every clock at its signed-off period. The clock
-network takes 16.5 mW of it, the pads 10.7 mW and leakage 0.02 mW. The
-static IR drop was 0.36% (4.3 mV), against the specification's limit of 3%
-on each supply net.
+The sign-off's power check of release 1.2 (development build of commit
+e4c918d) reported 52.7 mW for the
+testbench's workload at 130 MHz, with every clock at its signed-off period
+and the typical corner. The registers take 30.2 mW, almost all of it in
+their clock pins, the clock network 11.3 mW, the pads 10.7 mW (10.3 mW of it
+the tx_clk output into its 10 pF board load), logic 0.4 mW and leakage
+0.02 mW. Release 1.1 took 58.4 mW on the same workload, 16.5 mW of it in
+the clock network; release 1.2 differs only in the size of the core
+clock's leaf buffers. Release 1.1's static IR drop was 0.36% (4.3 mV), against the
+specification's limit of 3% on each supply net.
 
 Board interfaces
 ----------------
@@ -292,8 +297,12 @@ been generated.
 Hand-off views
 --------------
 
-``make views`` writes every view from the routed database into
-``build/flow/views``, and builds the layout first when it is not current.
+``make views`` writes every view of release 1.2 from the power ECO's
+routed database into ``build/power_eco/views``, and builds the layouts
+first when they are not current. ``make views-1.1`` writes release 1.1's
+into ``build/eco/views`` and ``make views-1.0`` release 1.0's into
+``build/flow/views``. The cell counts below are release 1.0's; release 1.2
+has release 1.1's cells, some of them smaller.
 ``VIEWS_ODB`` and ``VIEWS_CONSTRAINTS`` name another routed database and the
 constraints it was signed off with.
 
@@ -329,8 +338,10 @@ The views have these limits:
   ``-through``, the transmit outputs' one-cycle hold multicycle among them.
   The transmit interface is therefore timed with the signed-off
   constraints, never with the models.
-* The kit's extraction rules hold one process corner, so the three SPEF
-  files carry the same parasitics, apart from rounding in a few dozen of
+* The views take the platform's RC settings, whose vias have a tenth of
+  the technology LEF's resistance, which the sign-off takes. The kit's
+  extraction rules hold one process corner, so the three SPEF files carry
+  the same parasitics, apart from rounding in a few dozen of
   their four million lines. The sign-off reported a different wire
   capacitance at each corner (890, 794 and 699 pF on the layout of
   9800f29). On the layout of 6cc6119, in the sessions that wrote the
@@ -347,8 +358,11 @@ Open items
 ----------
 
 * The reference's falling edge starts the core clock, and the pad's falling
-  delay grows with the board's edge. Insertion meets 3.5 ns at the slowest
-  edge allowed (0.8 ns), with 0.07 ns to spare at the slow corner.
+  delay grows with the board's edge. At the slowest edge allowed (0.8 ns)
+  and the slow corner, the latest core sink arrives 3.547 ns after the pad
+  in release 1.2 (3.558 ns in release 1.1), over the specification's
+  3.5 ns, timed with the technology LEF's via resistance. Board timing that
+  rests on the insertion delay must allow for it.
 * Release 1.0 only: ``ref_sel`` must hold each value for 60 ns, because a
   pulse of 13 to 39 ns can enable both sides of the switch and cut a phase
   of the core clock. Release 1.1 removes this requirement.
@@ -356,6 +370,7 @@ Open items
   (Pad.d1R, Pad.kR, both recommended rules), see the runs record
   ``drc-extra.rst``.
 * The metal fill is not in the SPEF views. Estimated net by net it costs
-  0.05 ns of setup on the worst path at the slow corner.
+  0.05 ns of setup on the worst path at the slow corner (release 1.2:
+  +0.358 ns without fill, +0.305 ns with it).
 * Capture (``test_mode`` 1, ``scan_en`` 0) is not constrained, and no
   manufacturing test patterns exist.

@@ -36,17 +36,23 @@ run commit  stage reached       WNS (ns) TNS (ns) hold (ns) overflow DRC cells  
 21  9800f29 whole sign-off      +0.348   0        +0.102    n/a      0   69,100 1,143,517  closing layout: PASS with --record, release PASS
 22  fad8135 switch ECO release  +0.347   0        +0.102    n/a      0   69,109 1,143,691  release 1.1 ECO: 30 passed, FAIL on record only
 23  8742a94 switch ECO release  +0.347   0        +0.102    n/a      0   69,109 1,143,691  release 1.1 again from a clean checkout: PASS, 31 passed
+24  (tree)  power ECO, checks   +0.356   0        +0.065    499      0   n/a    n/a        a rerouted parent net 0.17 ns slow: via resistance a tenth
+25  62c1809 power ECO, checks   +0.358   0        +0.102    420      0   n/a    n/a        LEF via resistance, routed check: 3 parent nets kept, 52.7 mW
 === ======= =================== ======== ======== ========= ======== === ====== ========== =============================================================
 
 Rows marked (tree) ran on the working tree between the commits around them;
 the regions of runs 5 and 9 were never committed. The global-route overflow
-is the router's total over-capacity count; detailed routing cleared it.
+is the router's total over-capacity count; detailed routing cleared it. For
+the power ECO (runs 24 on) it is the tracks over the adjusted capacity
+that the incremental global route left after its reroute passes, every one
+of them on an edge with free tracks.
 
 Records of the runs that decided something: ``synthesis-lanes.rst``, ``place-first.rst``, ``place-spread.rst``,
 ``tree-first.rst``, ``route-first.rst``, ``route-hold.rst``,
 ``signoff-first.rst``, ``signoff-second.rst``, ``tree-centre.rst``, ``signoff-third.rst``,
 ``mutant-survivors.rst``, ``layer-check.rst``, ``clock-entry.rst``, ``closure-paths.rst``,
-``switch-closing.rst``, ``drc-extra.rst``, ``signoff-closing.rst`` and ``switch-eco.rst``. The slack of runs 11, 12, 15, 16 and 21 to 23 and the
+``switch-closing.rst``, ``drc-extra.rst``, ``signoff-closing.rst``, ``switch-eco.rst``,
+``power-analysis.rst`` and ``power-eco.rst``. The slack of runs 11, 12, 15, 16 and 21 to 25 and the
 area of runs 11, 16 and 21 to 23 are the sign-off command's (worst over modes and corners, hold at the fast
 corner); the other rows are the flow's.
 
