@@ -848,10 +848,13 @@ region, so that the tree gives them one subtree.
 
 The project's clock report (``make clock-report``) measures, in every mode
 at the slow, typical and fast corners, the arrival at every core clock sink
-from the clock pad's input pin, with the port nets left unextracted as in
-the sign-off's parasitics and the slowest board edge at the reference
-pads. Insertion is judged on the latest sink, and skew as the spread of the
-latest arrivals over all core sinks, SRAMs included.
+from the clock pad's input pin, with the port nets left unextracted and
+the technology LEF's via resistance, as in the sign-off's parasitics, and
+the slowest board edge at the reference pads. Insertion is judged on the
+latest sink, and skew as the spread of the latest arrivals over all core
+sinks, SRAMs included. The path table above was measured with a tenth of
+the LEF's via resistance. With the LEF's, release 1.2's latest sink arrives
+at 3.547 ns in func_b at the slow corner, and the limit is not met.
 
 Transmit margin
 ~~~~~~~~~~~~~~~
