@@ -16,6 +16,23 @@ boarfish,setup_slack_ns,0.347748
 boarfish,synth_cells,56057
 boarfish,timed_endpoints,66903
 boarfish,wire_length_um,4.67686e+06
+boarfish-power_eco,bench_latency_cycles,235
+boarfish-power_eco,bench_update_cycles,252
+boarfish-power_eco,cell_area_um2,1.13418e+06
+boarfish-power_eco,core_area_um2,3.41677e+06
+boarfish-power_eco,die_area_um2,6.68222e+06
+boarfish-power_eco,drive_latency_over_interval,-17
+boarfish-power_eco,excepted_endpoints,2010
+boarfish-power_eco,exceptions,43
+boarfish-power_eco,hold_slack_ns,0.101835
+boarfish-power_eco,max_delays_ns,75.902
+boarfish-power_eco,multicycles,3
+boarfish-power_eco,period_ns,7.692
+boarfish-power_eco,power_mw,52.6751
+boarfish-power_eco,setup_slack_ns,0.358213
+boarfish-power_eco,synth_cells,56008
+boarfish-power_eco,timed_endpoints,66913
+boarfish-power_eco,wire_length_um,4.67929e+06
 boarfish-switch_eco,bench_latency_cycles,235
 boarfish-switch_eco,bench_update_cycles,252
 boarfish-switch_eco,cell_area_um2,1.14368e+06
