@@ -43,15 +43,15 @@ SRAMs' fast view is characterized at -55 C.
 Power
 ~~~~~
 
-The sign-off's power check of release 1.2 (development build of commit
-e4c918d) reported 52.7 mW for the
+Release 1.2's release run (clean checkout of commit e4c918d) reported
+52.7 mW for the
 testbench's workload at 130 MHz, with every clock at its signed-off period
 and the typical corner. The registers take 30.2 mW, almost all of it in
 their clock pins, the clock network 11.3 mW, the pads 10.7 mW (10.3 mW of it
 the tx_clk output into its 10 pF board load), logic 0.4 mW and leakage
 0.02 mW. Release 1.1 took 58.4 mW on the same workload, 16.5 mW of it in
 the clock network; release 1.2 differs only in the size of the core
-clock's leaf buffers. Release 1.1's static IR drop was 0.36% (4.3 mV), against the
+clock's leaf buffers. The static IR drop was 0.32% (3.8 mV; release 1.1 0.36%), against the
 specification's limit of 3% on each supply net.
 
 Board interfaces

@@ -38,6 +38,8 @@ run commit  stage reached       WNS (ns) TNS (ns) hold (ns) overflow DRC cells  
 23  8742a94 switch ECO release  +0.347   0        +0.102    n/a      0   69,109 1,143,691  release 1.1 again from a clean checkout: PASS, 31 passed
 24  (tree)  power ECO, checks   +0.356   0        +0.065    499      0   n/a    n/a        a rerouted parent net 0.17 ns slow: via resistance a tenth
 25  62c1809 power ECO, checks   +0.358   0        +0.102    420      0   n/a    n/a        LEF via resistance, routed check: 3 parent nets kept, 52.7 mW
+26  e4c918d whole sign-off      +0.348   0        +0.102    420      0   69,100 1,143,517  clean checkout, make signoff: base PASS, power ECO as run 25
+27  c9646ca power ECO release   +0.358   0        +0.102    420      0   69,109 1,134,178  release 1.2: PASS, 31 passed (after --record)
 === ======= =================== ======== ======== ========= ======== === ====== ========== =============================================================
 
 Rows marked (tree) ran on the working tree between the commits around them;
@@ -52,8 +54,8 @@ Records of the runs that decided something: ``synthesis-lanes.rst``, ``place-fir
 ``signoff-first.rst``, ``signoff-second.rst``, ``tree-centre.rst``, ``signoff-third.rst``,
 ``mutant-survivors.rst``, ``layer-check.rst``, ``clock-entry.rst``, ``closure-paths.rst``,
 ``switch-closing.rst``, ``drc-extra.rst``, ``signoff-closing.rst``, ``switch-eco.rst``,
-``power-analysis.rst`` and ``power-eco.rst``. The slack of runs 11, 12, 15, 16 and 21 to 25 and the
-area of runs 11, 16 and 21 to 23 are the sign-off command's (worst over modes and corners, hold at the fast
+``power-analysis.rst`` and ``power-eco.rst``. The slack of runs 11, 12, 15, 16 and 21 to 27 and the
+area of runs 11, 16, 21 to 23, 26 and 27 are the sign-off command's (worst over modes and corners, hold at the fast
 corner); the other rows are the flow's.
 
 RTL freeze

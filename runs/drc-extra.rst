@@ -39,6 +39,23 @@ the release run's with KLayout's ``strmcmp``::
 The ECO added no marker: the count and kind of the uncounted markers are
 those of release 1.0.
 
+Release 1.2
+-----------
+
+``signoff run signoff/boarfish_power_eco_extra.toml --only drc`` ran on
+the power ECO's filled GDS of the development build, in 69 minutes beside
+release 1.2's release run. That GDS compared equal with KLayout's
+``strmcmp`` to the one that the release checkout of commit e4c918d built,
+and the two DEFs are equal byte for byte. The GDS that it checked also
+compared equal to the one that the release run checked::
+
+    PASS  drc          3 of 3 items passed, 4115 s
+            note: not counted: 1090 markers inside black boxes, where a bond pad
+            meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5,
+            Pad.fR_TM1, Pad.fR_TM2)
+
+The resized leaf buffers added no marker.
+
 Runs by hand on the layout of 6cc6119
 -------------------------------------
 

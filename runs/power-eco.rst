@@ -91,12 +91,37 @@ The router cleared the 973 violations of its first pass. The sign-off
 command on this layout (``--only`` as above, with ``routing`` and
 ``antenna``) gave 52.675 mW, the figures in the table below.
 
+Run 26, ``make signoff`` in a clean checkout of commit e4c918d with
+``build/`` empty, ended with exit status 0: release 1.0's whole sign-off
+``SIGNOFF PASS`` (30 passed), every own check of releases 1.0, 1.1 and 1.2
+passed or listed, the clock report's insertion miss standing in
+``signoff/pending`` in all three. Its power ECO stage repeated run 25
+exactly: the same three parent nets kept in its second attempt, 661 leaves
+resized, 756 nets rerouted, and a DEF equal byte for byte to run 25's (the
+GDS equal by KLayout's ``strmcmp``).
+
+Run 27, ``signoff run signoff/boarfish_power_eco.toml --release`` on that
+build, started once ``make signoff`` had built the power ECO's layout. Its
+first pass gave 30 checks passed and failed ``record`` alone, since
+``runs/signoff.csv`` had no row for the new configuration. ``--record``
+with ``--only`` on the checks that give the main figures wrote the row
+(commit c9646ca), and the release run was started again on the same build:
+``SIGNOFF PASS``, 31 checks passed (record 19 of 19, goals 13 of 13,
+frozen 8 of 8), not applicable: rebuilt, levels, faults. Every figure but
+a simulation time equals the first pass's::
+
+    PASS  drc          3 of 3 items passed, 3563 s
+    PASS  goals        13 of 13 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS boarfish-power_eco: 31 passed; not applicable: rebuilt, levels, faults
+
 Before and after
 ----------------
 
 Release 1.1 from its release run (commit 8742a94); release 1.2 from run
-25's sign-off checks, power from the sign-off's typical corner, clock
-report and fill estimate from the project's own checks:
+27, power from the sign-off's typical corner, clock report from run 26's
+own checks and the fill estimate from the sign-off parasitics of run 25,
+whose layout is the same:
 
 ================================== ============== ==============
 figure                             release 1.1    release 1.2
@@ -132,7 +157,55 @@ fill bound, setup func_a           -0.370 (1.0)   -0.348
 ================================== ============== ==============
 
 Release 1.1's insertion and skew in the table are the clock report's with
-the LEF's via resistance, on the development build's release 1.1 layout.
+the LEF's via resistance, on run 26's release 1.1 layout. IR drop, DRC
+and LVS of release 1.2: 0.32% (3.8 mV, release 1.1 0.36%), no marker, and
+25 of 25 items. Every slack of the sign-off, in ns:
+
+=================== ======== ========
+slack               1.1      1.2
+=================== ======== ========
+setup, func_a, slow +0.347   +0.358
+setup, func_a, typ  +0.908   +0.909
+setup, func_a, fast +0.977   +0.977
+setup, func_b, slow +0.749   +0.747
+setup, func_b, typ  +1.257   +1.256
+setup, func_b, fast +1.532   +1.531
+setup, shift, slow  +0.441   +0.443
+setup, shift, typ   +1.090   +1.091
+setup, shift, fast  +1.448   +1.448
+hold, func_a, slow  +0.367   +0.323
+hold, func_a, typ   +0.207   +0.206
+hold, func_a, fast  +0.102   +0.102
+hold, func_b, slow  +0.367   +0.323
+hold, func_b, typ   +0.207   +0.206
+hold, func_b, fast  +0.102   +0.102
+hold, shift, slow   +0.340   +0.306
+hold, shift, typ    +0.192   +0.180
+hold, shift, fast   +0.102   +0.102
+=================== ======== ========
+
+The fill estimate of ``runs/closure-paths.rst`` on release 1.2 (per-net
+estimate and bound from the sign-off's slow parasitics, the final DEF and
+the filled GDS, timed at the slow corner):
+
+=============== ========== ================= ===============
+figure          no fill    estimate, per net bound
+=============== ========== ================= ===============
+setup, func_a   +0.358     +0.305            -0.348 (TNS -1.64)
+setup, func_b   +0.747     +0.736            +0.453
+setup, shift    +0.443     +0.435            +0.334
+hold, slow      +0.323     +0.322            +0.324
+=============== ========== ================= ===============
+
+The estimate adds 24.8 pF, and the bound 209.2 pF, before the corner's
+factor. Setup stays positive in every mode under the estimate.
+
+The kit's extra rules ran once on release 1.2's GDS, beside the release
+run (``runs/drc-extra.rst``). The floorplan check reads a placed layout;
+on release 1.2's final DEF it passes 116 of 117 checks and reads 69.1%
+utilization against the placement target of 66% +- 1% (release 1.1's
+final DEF: 69.7%), because tree and repair cells count there. The
+placement is release 1.1's, which the ``[frozen]`` table holds.
 
 Expected against measured
 -------------------------
@@ -156,8 +229,10 @@ the registers.
 Not checked
 -----------
 
-* The typical and fast corners' setup and the slow corner's hold in run 25
-  come from the sign-off's ``slack`` check, not from the release run.
+* The fill estimate and bound were timed at the slow corner only, with
+  analytic capacitance per um; they are estimates.
+* The release run was started before ``make signoff`` had ended, once the
+  power ECO's layout was built, as release 1.1's was.
 * The kept list depends on where the router detours a parent net. A second
   attempt kept three nets here; a layout that needs more than three
   attempts stops the stage.
