@@ -33,7 +33,7 @@ LIMITS = [
     ("port_offset_worst", 0.3, "port registers"),
 ]
 # key of each limit in the pending list, as clock-report-KEY
-PENDING_KEYS = {"insertion": "insertion", "core skew": "core_skew",
+PENDING_KEYS = {"insertion": "insertion", "insertion target": "insertion_target", "core skew": "core_skew",
                 "tx group spread": "tx_spread", "port registers": "port_registers"}
 NUMBERS = [
     "pad_arrival_late", "pad_arrival_early", "root_arrival_late", "root_arrival_early",
@@ -150,6 +150,10 @@ def main():
     parser.add_argument("--pending", help="pending list; a listed miss is open, not failed")
     parser.add_argument("--not-later-than", dest="reference",
                         help="report folder of an earlier layout whose latest core sink this one may not pass")
+    parser.add_argument("--insertion-target", type=float,
+                        help="a release's own insertion target in ns, under the specification's limit")
+    parser.add_argument("--known-miss", action="append", default=[], choices=list(PENDING_KEYS),
+                        help="a limit that this released layout is known to miss; shown, not failed")
     args = parser.parse_args()
 
     sessions = [(mode, corner) for mode in args.modes for corner in args.corners]
@@ -185,15 +189,21 @@ def main():
     pending = read_pending(args.pending)
     misses = []
     open_items = []
+    known = []
+    limits = list(LIMITS)
+    if args.insertion_target is not None:
+        limits.append(("insertion_late_max", args.insertion_target, "insertion target"))
     for (mode, corner), values in reports.items():
         missed = []
-        for name, limit, label in LIMITS:
+        for name, limit, label in limits:
             value = values[name][0]
             if abs(value) > limit:
                 missed.append(label)
                 text = f"{mode} {corner}: {label} {value:.3f} ns over {limit} ns ({values[name][1]})"
                 key = PENDING_KEYS[label]
-                if key in pending:
+                if label in args.known_miss:
+                    known.append(text)
+                elif key in pending:
                     open_items.append((key, text))
                 else:
                     misses.append(text)
@@ -216,6 +226,8 @@ def main():
     print("Insertion is judged on the latest arrival at any core sink, the stricter reading, and the")
     print("mean is shown beside it. root is the core clock root at the scan multiplexer output. skew reg")
     print("leaves the memories out and sta skew is the timer's own setup skew, both for comparison only.")
+    for text in known:
+        print(f"KNOWN {text} (a released layout's known miss)")
     for key, text in open_items:
         print(f"OPEN  {text} (pending: {pending[key]})")
     for miss in misses:
