@@ -9,7 +9,8 @@ second review of the fixed plan, rows 14 to 17 were found during
 implementation, rows 18 to 22 come from a review of the redesigned clock
 entry, whose scope and results row 23 records, and rows 24 to 31 come from
 a review of the release 1.1 request logic, whose scope and results row 32
-records. The last column names the
+records, and rows 33 to 38 come from a review of the release 1.3 clock tree
+plan, whose scope and results row 39 records. The last column names the
 testbench run or flow step that covers the case.
 
 .. list-table::
@@ -516,3 +517,90 @@ testbench run or flow step that covers the case.
        timing, a formal proof. Not covered: metastability beyond the models,
        duty-cycle error, jitter, OCV, and changes of ``test_mode`` with the
        clocks running.
+   * - 33
+     - The clock ECO's first rules only kept paths under 0.65 ns of setup or
+       0.12 ns of hold from losing more than 1 ps (5 ps after routing). A
+       fast-corner hold path at +0.003 ns that loses 4 ps would pass and end
+       negative, and setup at the typical and fast corners and hold at the
+       slow and typical ones were timed but not held to any floor, while the
+       common shift moves paths between the core tree and the other trees by
+       up to 0.15 ns.
+     - medium
+     - Both ECO sessions now also hold every mode at every corner to
+       absolute floors: hold at the fast corner at least the release's goal
+       of 0.08 ns, setup at the slow corner at least 0.25 ns (the session
+       reads setup about 0.05 ns under the sign-off), and no negative slack in
+       any other scene.
+     - ``make clock-eco`` (both sessions); the clock ECO sign-off's slack
+       check and goals
+   * - 34
+     - Only three nets are rerouted, but the router also moved about 60
+       neighbouring nets, and the new cells stand at the die centre beside
+       the conditioning gates, the switch, the multiplexer and the reference
+       wires. A moved net there could change the conditioning lag, the
+       switch's crossing bound or the tree's skew.
+     - low
+     - The switch simulation, the pulse sweep and the clock report run on the
+       routed release 1.3 layout, and the sign-off times the crossings' bounds
+       on its own extraction.
+     - ``make clock-switch-sim``, ``make clock-switch-sweep``,
+       ``make clock-clock-report``; the sign-off's timing and crossings
+   * - 35
+     - The plan's reason for the layer adjustment (one half of the tree 0.03
+       ns later broke hold by 0.04 ns) does not add up: hold is judged at the
+       fast corner, where the imbalance is smaller than at the slow one.
+     - low
+     - The plan's wording was wrong, not the cause. In that trial, with the
+       flow's adjustments, the level 1 net took 950 um and the two level 2
+       inputs parted by 0.041 ns at both corners (at the fast corner one
+       arrived 0.009 ns later than before and the other 0.033 ns earlier), and
+       the worst fast hold endpoint fell from +0.102 to +0.062 ns. With the
+       adjustments at 0 the two arrive within 1 ps of each other, 0.020 and
+       0.021 ns earlier than before at the fast corner and 0.104 ns at the
+       slow one (func_b). The clock ECO record gives these figures.
+     - clock ECO record; ``make clock-eco`` routed session
+   * - 36
+     - The root phases of the switch simulation are measured "at the root";
+       the root cell's output is now the inverted clock on a pin named Y, so
+       a probe on the old buffer's X pin would find nothing or swapped
+       phases, and a constraint naming it would match nothing.
+     - low
+     - No constraint, script or test names the two cells or their pins; the
+       switch simulation and sweep measure at the multiplexer's output
+       (``u_core_clock_mux.u_mux``), which the change does not touch.
+     - ``make clock-switch-sim``, ``make clock-switch-sweep``; the sign-off's
+       constraint checks
+   * - 37
+     - The plan states the routing rule of the level 1 net only. The root net
+       and the multiplexer's output could be rerouted under another rule.
+     - low
+     - All three rerouted nets keep the tree's non-default rule
+       (``CTS_NDR_0``), which the routed database shows.
+     - clock ECO record
+   * - 38
+     - Shift-mode insertion is not reported in absolute terms, only as a gain.
+       Also, the inv_16 drives the 0.14 pF level 1 net with faster edges than
+       the buf_8 did; no electromigration figure is given.
+     - low
+     - The clock report gives every mode at every corner in absolute terms.
+       The tree's level 3 buffers (buf_16) already drive 0.15 to 0.28 pF, so
+       the inv_16 adds no heavier load case to the tree; no signal-wire
+       electromigration check is run by the project or the sign-off, which
+       is listed as not checked.
+     - ``make clock-clock-report``
+   * - 39
+     - Review of the release 1.3 clock tree plan against the Clock and
+       Reference conditioning sections. Worked through: the latest branch
+       in func_b at the slow corner (3.547 ns, 0.150 ns saved, 3.397 ns
+       expected against the 3.45 ns target), a gated lane branch, the
+       transmit group and its board margin, paths between the core tree
+       and the reference, receive and ring trees at the fast corner, shift
+       mode, polarity, pulse width, the clock switch's phases, reference
+       conditioning and the frozen logic rule.
+     - record
+     - Findings are rows 33 to 38. Otherwise the change behaved as planned:
+       polarity is kept by two inversions on a net of fanout 1, a gated
+       branch's enable and clock pin move together, the transmit clock and
+       data move together, and the frozen rule allows an inverter pair in
+       place of buffers.
+     - the plan and the Specification, read only; no run
