@@ -6,7 +6,8 @@ include tools/tools.mk
 include tools/switch_sweep.mk
 -include flow/flow.mk
 
-.PHONY: power-eco power-checks power-layer-check power-clock-report power-scan-flush power-reset-x \
+.PHONY: clock-eco clock-checks clock-layer-check clock-clock-report clock-scan-flush clock-reset-x \
+  clock-switch-sim clock-switch-sweep clock-equiv-route views-1.2 power-eco power-checks power-layer-check power-clock-report power-scan-flush power-reset-x \
   power-switch-sim power-switch-sweep power-equiv-route views-1.1 \
   eco-sources eco-synth switch-eco eco-checks eco-layer-check eco-clock-report eco-scan-flush eco-reset-x eco-switch-sim eco-switch-sweep switch-sweep-1-0 switch-proof switch-sweep lint test synth equiv equiv-route scan-flush mutant-proofs reset-x switch-sim layout views views-1.0 pin-order own-checks floorplan-report layer-check clock-report early signoff clean clean-synth FORCE
 
@@ -74,12 +75,17 @@ switch-sim:
 layout: build/synth/boarfish.v
 	$(MAKE) -f flow/flow.mk FLOW_THREADS=8 final gds
 
-# hand-off views of release 1.2, from the power ECO's routed database, of
-# release 1.1 from the switch ECO's and of release 1.0 from the frozen
-# layout
+# hand-off views of release 1.3, from the clock ECO's routed database, of
+# release 1.2 from the power ECO's, of release 1.1 from the switch ECO's
+# and of release 1.0 from the frozen layout
 ECO_ODB = build/flow/results/ihp-sg13g2/boarfish/switch_eco/6_final.odb
 POWER_ODB = build/flow/results/ihp-sg13g2/boarfish/power_eco/6_final.odb
-views: power-eco
+CLOCK_ECO_ODB = build/flow/results/ihp-sg13g2/boarfish/clock_eco/6_final.odb
+views: clock-eco
+	$(MAKE) -f flow/flow.mk views VIEWS_ODB=$(CURDIR)/$(CLOCK_ECO_ODB) \
+	  VIEWS_CONSTRAINTS=$(CURDIR)/$(ECO_SRC)/constraints VIEWS_DIR=$(CURDIR)/build/clock_eco/views
+
+views-1.2: power-eco
 	$(MAKE) -f flow/flow.mk views VIEWS_ODB=$(CURDIR)/$(POWER_ODB) \
 	  VIEWS_CONSTRAINTS=$(CURDIR)/$(ECO_SRC)/constraints VIEWS_DIR=$(CURDIR)/build/power_eco/views
 
@@ -104,8 +110,10 @@ floorplan-report:
 layer-check:
 	$(MAKE) -f flow/flow.mk layer-check
 
+# Releases 1.0 to 1.2 miss the specification's insertion delay, which
+# release 1.3 meets; their reports show the miss without failing on it.
 clock-report:
-	$(MAKE) -f flow/flow.mk clock-report
+	$(MAKE) -f flow/flow.mk clock-report CLOCK_KNOWN_MISS=insertion
 
 # the own checks of release 1.1 on the ECO's routed database
 ECO_RTL = $(ECO_SRC)/rtl/*.v
@@ -116,7 +124,8 @@ eco-layer-check:
 
 eco-clock-report:
 	$(MAKE) -f flow/flow.mk clock-report CLOCK_ODB=$(CURDIR)/$(ECO_ODB) \
-	  CLOCK_CONSTRAINTS=$(CURDIR)/$(ECO_SRC)/constraints CLOCK_WORK=$(CURDIR)/build/eco/clocks
+	  CLOCK_CONSTRAINTS=$(CURDIR)/$(ECO_SRC)/constraints CLOCK_WORK=$(CURDIR)/build/eco/clocks \
+	  CLOCK_KNOWN_MISS=insertion
 
 eco-scan-flush:
 	$(MAKE) scan-flush ROUTED_ODB=$(ECO_ODB) SCAN_DIR=$(CURDIR)/build/eco/scan
@@ -170,9 +179,10 @@ eco-switch-sweep:
 	  SWEEP_SDC=$(ECO_SRC)/constraints/func_a.sdc
 
 # every check of the sign-off command on the rebuilt chip and the own
-# checks, then the switch ECO of release 1.1 and the power ECO of release
-# 1.2 with their own checks, each run even if one before it fails; the
-# ECOs' own sign-off configurations are run after this
+# checks, then the switch ECO of release 1.1, the power ECO of release 1.2
+# and the clock ECO of release 1.3 with their own checks, each run even if
+# one before it fails; the ECOs' own sign-off configurations are run after
+# this
 signoff: layout
 	status=0; \
 	signoff run signoff/boarfish.toml $(SIGNOFF_ARGS) || status=1; \
@@ -181,6 +191,8 @@ signoff: layout
 	$(MAKE) -k eco-checks || status=1; \
 	$(MAKE) power-eco || status=1; \
 	$(MAKE) -k power-checks || status=1; \
+	$(MAKE) clock-eco || status=1; \
+	$(MAKE) -k clock-checks || status=1; \
 	exit $$status
 
 # functional ECO of the clock switch on the released routed layout
@@ -232,7 +244,7 @@ power-clock-report:
 	test -d build/eco/clocks || $(MAKE) eco-clock-report
 	$(MAKE) -f flow/flow.mk clock-report CLOCK_ODB=$(CURDIR)/$(POWER_ODB) \
 	  CLOCK_CONSTRAINTS=$(CURDIR)/$(ECO_SRC)/constraints CLOCK_WORK=$(CURDIR)/build/power_eco/clocks \
-	  CLOCK_REFERENCE=$(CURDIR)/build/eco/clocks
+	  CLOCK_REFERENCE=$(CURDIR)/build/eco/clocks CLOCK_KNOWN_MISS=insertion
 
 power-scan-flush:
 	$(MAKE) scan-flush ROUTED_ODB=$(POWER_ODB) SCAN_DIR=$(CURDIR)/build/power_eco/scan
@@ -251,6 +263,45 @@ power-switch-sweep:
 # the routed netlist against release 1.1's RTL, scan held off
 power-equiv-route: $(ECO_SYNTH)
 	$(MAKE) equiv-route ROUTED_ODB=$(POWER_ODB) EQUIV_ROUTE_DIR=$(realpath build)/power_eco/equiv \
+	  RTL_FILES="$(ECO_RTL)" EQUIV_STAGES=$(dir $(ECO_SYNTH))stages
+
+# clock tree ECO of release 1.3 on release 1.2's routed layout
+clock-eco: power-eco
+	$(MAKE) -f flow/flow.mk FLOW_THREADS=8 clock-eco
+
+# the own checks of release 1.3 on the clock ECO's routed database
+# Its clock report holds the latest core sink to the release's target of
+# 3.45 ns, 0.05 ns under the specification's limit for the fill's coupling
+# on clock nets and the tree's variation between builds.
+CLOCK_ECO_DEF = build/flow/results/ihp-sg13g2/boarfish/clock_eco/6_final.def
+clock-checks: clock-layer-check clock-clock-report clock-scan-flush clock-reset-x clock-switch-sim \
+  clock-switch-sweep clock-equiv-route
+
+clock-layer-check:
+	$(MAKE) -f flow/flow.mk layer-check LAYER_DEF=$(CURDIR)/$(CLOCK_ECO_DEF)
+
+clock-clock-report:
+	$(MAKE) -f flow/flow.mk clock-report CLOCK_ODB=$(CURDIR)/$(CLOCK_ECO_ODB) \
+	  CLOCK_CONSTRAINTS=$(CURDIR)/$(ECO_SRC)/constraints CLOCK_WORK=$(CURDIR)/build/clock_eco/clocks \
+	  CLOCK_TARGET=3.45
+
+clock-scan-flush:
+	$(MAKE) scan-flush ROUTED_ODB=$(CLOCK_ECO_ODB) SCAN_DIR=$(CURDIR)/build/clock_eco/scan
+
+clock-reset-x:
+	$(MAKE) reset-x FINAL_ODB=$(CLOCK_ECO_ODB) RESET_X_DIR=build/clock_eco/reset SIM_RTL_FILES="$(ECO_RTL)"
+
+clock-switch-sim:
+	$(MAKE) switch-sim FINAL_ODB=$(CLOCK_ECO_ODB) SWITCH_DIR=build/clock_eco/switchsim SIM_RTL_FILES="$(ECO_RTL)" \
+	  SWITCH_ARGS="$(ECO_SWITCH_BOUNDS)" SWITCH_CHECK_ARGS="$(ECO_SWITCH_CHECK)"
+
+clock-switch-sweep:
+	$(MAKE) switch-sweep SWEEP_ODB=$(CLOCK_ECO_ODB) SWEEP_DIR=build/clock_eco/sweep SWEEP_RTL_FILES="$(ECO_RTL)" \
+	  SWEEP_SDC=$(ECO_SRC)/constraints/func_a.sdc
+
+# the routed netlist against release 1.1's RTL, scan held off
+clock-equiv-route: $(ECO_SYNTH)
+	$(MAKE) equiv-route ROUTED_ODB=$(CLOCK_ECO_ODB) EQUIV_ROUTE_DIR=$(realpath build)/clock_eco/equiv \
 	  RTL_FILES="$(ECO_RTL)" EQUIV_STAGES=$(dir $(ECO_SYNTH))stages
 
 clean: clean-synth

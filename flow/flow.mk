@@ -20,7 +20,7 @@ FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(SDC_FILE) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts route eco final gds switch-eco power-eco views clock-report check layer-check picture clean FORCE
+.PHONY: floorplan place cts route eco final gds switch-eco power-eco clock-eco views clock-report check layer-check picture clean FORCE
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 place: $(FLOW_RESULTS)/3_place.def
@@ -290,6 +290,62 @@ $(POWER_ECO_GDS): $(POWER_ECO_RESULTS)/6_final.gds $(FLOW_WORK)/stamps/gds.sha25
 	  $< $@ > $(POWER_ECO_WORK)/finish_gds.log 2>&1 \
 	  || { tail -20 $(POWER_ECO_WORK)/finish_gds.log; rm -f $@; exit 1; }
 
+# clock tree ECO on release 1.2's routed design
+# The two buffers at the top of the core clock tree become an inverter
+# pair in their places, which halves their stages on the path of every core
+# sink. Only the two cells are legalized and only the nets at their pins
+# rerouted, with the global router's layer adjustments at 0, so that the
+# long level 1 net takes a direct path and both halves of the tree keep
+# their balance. The session holds every path to the power ECO's floors
+# and asks each slow scene for the gain; a second session times the routed
+# result by the same rules.
+CLOCK_ECO_VARIANT = clock_eco
+CLOCK_ECO_RESULTS = $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(CLOCK_ECO_VARIANT)
+CLOCK_ECO_WORK = $(FLOW_WORK)/$(CLOCK_ECO_VARIANT)
+CLOCK_ECO_GDS = $(CLOCK_ECO_RESULTS)/6_final_fill.gds
+CLOCK_ECO_ROOT_CELLS ?= sg13g2_inv_8 sg13g2_inv_16
+CLOCK_ECO_GAIN ?= 0.12
+CLOCK_ECO_ADJUST ?= 0
+CLOCK_ECO_SETUP_GOAL ?= 0.25
+CLOCK_ECO_HOLD_GOAL ?= 0.08
+clock_eco_inputs = clock_eco.tcl clock_eco_check.tcl clock_eco_floors.tcl power_timing.tcl cut_resistance.tcl route_layers.tcl
+clock_eco_settings = $(CLOCK_ECO_ROOT_CELLS) $(CLOCK_ECO_GAIN) $(CLOCK_ECO_ADJUST) $(CLOCK_ECO_SETUP_GOAL) \
+  $(CLOCK_ECO_HOLD_GOAL) $(power_eco_settings)
+clock-eco: $(CLOCK_ECO_GDS) $(CLOCK_ECO_RESULTS)/6_final.def
+CLOCK_ECO_ENV = $(POWER_ECO_ENV) KEEP_FILE=$(CLOCK_ECO_WORK)/kept_parents.txt \
+  CLOCK_ECO_ROOT_CELLS="$(CLOCK_ECO_ROOT_CELLS)" CLOCK_ECO_GAIN=$(CLOCK_ECO_GAIN) \
+  CLOCK_ECO_SETUP_GOAL=$(CLOCK_ECO_SETUP_GOAL) CLOCK_ECO_HOLD_GOAL=$(CLOCK_ECO_HOLD_GOAL) \
+  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+  BASELINE_FILE=$(CLOCK_ECO_WORK)/baseline.tcl
+
+$(CLOCK_ECO_RESULTS)/5_route.odb: $(POWER_ECO_RESULTS)/6_final.odb $(FLOW_WORK)/stamps/clock_eco.sha256
+	mkdir -p $(CLOCK_ECO_RESULTS) $(CLOCK_ECO_WORK)
+	rm -f $(CLOCK_ECO_RESULTS)/5_* $(CLOCK_ECO_RESULTS)/6_* $(CLOCK_ECO_WORK)/*.odb
+	ODB_FILE=$(POWER_ECO_RESULTS)/5_route.odb $(CLOCK_ECO_ENV) CLOCK_ECO_ADJUST=$(CLOCK_ECO_ADJUST) \
+	  FILL_CELLS="$(FILL_CELLS)" SPEF_FILE=$(CLOCK_ECO_WORK)/clock_eco.spef \
+	  DRC_FILE=$(CLOCK_ECO_WORK)/route_drc.rpt ECO_FILE=$(CLOCK_ECO_WORK)/clock_eco.odb \
+	  $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/flow/clock_eco.tcl \
+	  > $(CLOCK_ECO_WORK)/clock_eco.log 2>&1 || { tail -30 $(CLOCK_ECO_WORK)/clock_eco.log; exit 1; }
+	ODB_FILE=$(CLOCK_ECO_WORK)/clock_eco.odb $(CLOCK_ECO_ENV) SPEF_FILE=$(CLOCK_ECO_WORK)/routed.spef \
+	  $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/flow/clock_eco_check.tcl \
+	  > $(CLOCK_ECO_WORK)/clock_eco_check.log 2>&1 || { tail -30 $(CLOCK_ECO_WORK)/clock_eco_check.log; exit 1; }
+	cp $(POWER_ECO_RESULTS)/5_route.sdc $(CLOCK_ECO_RESULTS)/5_route.sdc
+	cp $(CLOCK_ECO_WORK)/clock_eco.odb $@
+
+$(CLOCK_ECO_RESULTS)/6_final.odb: $(CLOCK_ECO_RESULTS)/5_route.odb
+	$(FLOW_MAKE) FLOW_VARIANT=$(CLOCK_ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(CLOCK_ECO_RESULTS)/6_final.def: $(CLOCK_ECO_RESULTS)/6_final.odb
+	test -f $@ -a $@ -nt $< || ODB_FILE=$< DEF_FILE=$@ $(LAYOUT_TOOL) -exit $(PROJECT_ROOT)/flow/write_def.tcl
+
+$(CLOCK_ECO_RESULTS)/6_final.gds: $(CLOCK_ECO_RESULTS)/6_final.odb $(CLOCK_ECO_RESULTS)/6_final.def
+	$(FLOW_MAKE) FLOW_VARIANT=$(CLOCK_ECO_VARIANT) do-gds
+
+$(CLOCK_ECO_GDS): $(CLOCK_ECO_RESULTS)/6_final.gds $(FLOW_WORK)/stamps/gds.sha256
+	$(or $(PYTHON_EXE),python3) $(PROJECT_ROOT)/flow/finish_gds.py --threads $(FLOW_THREADS) \
+	  $< $@ > $(CLOCK_ECO_WORK)/finish_gds.log 2>&1 \
+	  || { tail -20 $(CLOCK_ECO_WORK)/finish_gds.log; rm -f $@; exit 1; }
+
 # typical corner, for measurements and views only
 TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
@@ -304,7 +360,20 @@ clock-report:
 	  python3 $(PROJECT_ROOT)/flow/check_clocks.py --run --tool $(LAYOUT_TOOL) --odb $(CLOCK_ODB) \
 	  --platform $(PLATFORM_DIR) --constraints $(CLOCK_CONSTRAINTS) \
 	  --work $(CLOCK_WORK) --jobs 3 --threads 4 --pending $(PROJECT_ROOT)/signoff/pending \
-	  $(if $(CLOCK_REFERENCE),--not-later-than $(CLOCK_REFERENCE))
+	  $(if $(CLOCK_REFERENCE),--not-later-than $(CLOCK_REFERENCE)) \
+	  $(if $(CLOCK_TARGET),--insertion-target $(CLOCK_TARGET)) \
+	  $(foreach miss,$(CLOCK_KNOWN_MISS),--known-miss $(miss))
+
+# the latest and the mean core sink's clock path stage by stage, and the
+# sinks by branch, at the slow corner in func_a and func_b
+BREAKDOWN_ODB ?= $(FLOW_RESULTS)/6_final.odb
+BREAKDOWN_CONSTRAINTS ?= $(PROJECT_ROOT)/constraints
+BREAKDOWN_WORK ?= $(FLOW_WORK)/breakdown
+.PHONY: clock-breakdown
+clock-breakdown:
+	SLOW_LIB_FILES="$(SLOW_LIB_FILES)" python3 $(PROJECT_ROOT)/flow/clock_breakdown.py --tool $(LAYOUT_TOOL) \
+	  --platform $(PLATFORM_DIR) --odb $(BREAKDOWN_ODB) --constraints $(BREAKDOWN_CONSTRAINTS) \
+	  --work $(BREAKDOWN_WORK) --out $(BREAKDOWN_WORK)/clock_breakdown.rst
 
 # hand-off views: GDS, abstract, netlists and the signed-off constraints,
 # and parasitics and a timing model at each corner for each functional mode
