@@ -46,6 +46,32 @@ NUMBERS = [
 COUNTS = ["sinks", "tx_registers", "port_registers"]
 
 
+def extract_layout(args, work):
+    """Parasitics of the layout's DEF from the open extraction, nominal, for every session."""
+    spef = Path(work) / "layout.spef"
+    spef.unlink(missing_ok=True)
+    env = dict(os.environ)
+    env.update({
+        "LEF_FILES": " ".join(args.lefs),
+        "DEF_FILE": str(Path(args.def_file).resolve()),
+        "SPEF_FILE": str(spef),
+        "RULES_FILE": args.rules or str(Path(args.platform) / "IHP_rcx_patterns.rules"),
+        "PLATFORM_DIR": args.platform,
+        "PROJECT_ROOT": str(Path(__file__).resolve().parent.parent),
+    })
+    command = [args.extract_tool, "-no_splash", "-threads", str(args.threads), "-exit",
+               str(Path(__file__).with_name("extract_spef.tcl"))]
+    log_path = Path(work) / "extract.log"
+    with open(log_path, "w") as log:
+        try:
+            result = subprocess.run(command, env=env, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            return None, f"extraction timed out after {args.timeout} s, see {log_path}"
+    if result.returncode or not spef.is_file() or spef.stat().st_size == 0:
+        return None, f"extraction exit {result.returncode}, see {log_path}"
+    return spef, ""
+
+
 def run_session(args, mode, corner):
     work = Path(args.work)
     stem = work / f"{mode}_{corner}"
@@ -59,6 +85,7 @@ def run_session(args, mode, corner):
         "PLATFORM_DIR": args.platform,
         "PROJECT_ROOT": str(Path(__file__).resolve().parent.parent),
         "SPEF_FILE": str(spef),
+        "LAYOUT_SPEF": str(args.layout_spef),
         "REPORT_FILE": str(report),
         "SINK_FILE": str(work / f"{mode}_{corner}_sinks.tsv"),
         "MODE": mode,
@@ -147,6 +174,10 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--keep-spef", action="store_true")
+    parser.add_argument("--def", dest="def_file", help="the layout as DEF, for the extraction; the ODB's name by default")
+    parser.add_argument("--lefs", nargs="+", default=[], help="technology, cell and macro LEF files of the layout")
+    parser.add_argument("--extract-tool", default="openroad", help="the open OpenROAD, which extracts as the sign-off does")
+    parser.add_argument("--rules", help="extraction rules; the kit's IHP_rcx_patterns.rules by default")
     parser.add_argument("--pending", help="pending list; a listed miss is open, not failed")
     parser.add_argument("--not-later-than", dest="reference",
                         help="report folder of an earlier layout whose latest core sink this one may not pass")
@@ -164,10 +195,21 @@ def main():
         missing += [CORNERS[corner] for corner in args.corners if not os.environ.get(CORNERS[corner])]
         if not Path(args.odb or "").is_file():
             missing.append(f"layout {args.odb}")
+        if not args.def_file and args.odb:
+            args.def_file = str(Path(args.odb).with_suffix(".def"))
+        if not Path(args.def_file or "").is_file():
+            missing.append(f"layout DEF {args.def_file}")
+        if not args.lefs:
+            missing.append("LEF files")
+        missing += [f"LEF {lef}" for lef in args.lefs if not Path(lef).is_file()]
         if missing:
             print(f"cannot run: missing {', '.join(missing)}")
             return 2
         work.mkdir(parents=True, exist_ok=True)
+        args.layout_spef, state = extract_layout(args, work)
+        if state:
+            print(f"ERROR {state}")
+            return 2
         for mode, corner in sessions:
             (work / f"{mode}_{corner}.tsv").unlink(missing_ok=True)
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -175,6 +217,8 @@ def main():
             for (mode, corner), state in zip(sessions, states):
                 if state:
                     problems.append(f"{mode}_{corner}: timer {state}, see {mode}_{corner}.log")
+        if not args.keep_spef:
+            args.layout_spef.unlink(missing_ok=True)
 
     reports = {}
     for mode, corner in sessions:

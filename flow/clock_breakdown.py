@@ -8,7 +8,7 @@ import time
 from collections import defaultdict
 from pathlib import Path
 
-from check_clocks import MODES
+from check_clocks import MODES, extract_layout
 
 CORNER = "slow"
 GATE_MASTER = "sg13g2_slgcp_1"
@@ -32,6 +32,7 @@ def run_session(args, mode, work):
         "PLATFORM_DIR": args.platform,
         "PROJECT_ROOT": str(Path(__file__).resolve().parent.parent),
         "SPEF_FILE": str(stem.with_suffix(".spef")),
+        "LAYOUT_SPEF": str(args.layout_spef),
         "REPORT_FILE": str(stem.with_suffix(".tsv")),
         "BREAKDOWN_FILE": str(stem) + "_breakdown.tsv",
         "MODE": mode,
@@ -337,13 +338,22 @@ def main():
     parser.add_argument("--sink", action="append", default=[], help="another sink pin to trace, checked only")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--def", dest="def_file", help="the layout as DEF, for the extraction; the ODB's name by default")
+    parser.add_argument("--lefs", nargs="+", default=[], help="technology, cell and macro LEF files of the layout")
+    parser.add_argument("--extract-tool", default="openroad", help="the open OpenROAD, which extracts as the sign-off does")
+    parser.add_argument("--rules", help="extraction rules; the kit's IHP_rcx_patterns.rules by default")
     args = parser.parse_args()
+    args.def_file = args.def_file or str(Path(args.odb).with_suffix(".def"))
 
     missing = [f"--{name}" for name in ("tool", "platform") if not getattr(args, name)]
     if not os.environ.get("SLOW_LIB_FILES"):
         missing.append("SLOW_LIB_FILES")
     if not Path(args.odb).is_file():
         missing.append(f"layout {args.odb}")
+    if not Path(args.def_file).is_file():
+        missing.append(f"layout DEF {args.def_file}")
+    if not args.lefs:
+        missing.append("--lefs")
     missing += [f"constraints {mode}.sdc" for mode in args.modes if not (Path(args.constraints) / f"{mode}.sdc").is_file()]
     missing += [f"mode {mode}" for mode in args.modes if mode not in MODES]
     if missing:
@@ -352,6 +362,10 @@ def main():
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
+    args.layout_spef, state = extract_layout(args, work)
+    if state:
+        print(f"clock breakdown: cannot run, {state}", file=sys.stderr)
+        return 2
     sections = []
     try:
         for mode in args.modes:
@@ -373,6 +387,7 @@ def main():
               "Late arrivals at the slow corner with the constraints' derates, as the clock report takes\n"
               "them, in ns from the clock pad's input pin.\n\n")
     Path(args.out).write_text(header + "\n".join(sections))
+    args.layout_spef.unlink(missing_ok=True)
     return 0
 
 

@@ -6,20 +6,30 @@ read_db $::env(ODB_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(PROJECT_ROOT)/flow/cut_resistance.tcl
 
 # extracted wires
+# The layout's parasitics come from the open OpenROAD extraction of its DEF
+# with the kit's rules and the technology LEF's via resistance, as the
+# sign-off's are. The layout tool's own extraction read the latest sink of
+# release 1.3 0.033 ns later than those parasitics.
 # The extraction puts about 1.5 pF of the I/O cell's own pin metal on each
 # port net, which the pad's library model already holds. Port nets are left
 # unextracted, as in the sign-off's parasitics, so that the board driver
 # does not see a falling edge of over 1 ns at the reference pad.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(SPEF_FILE).full
-set input [open $::env(SPEF_FILE).full]
+# The kit's rules are nominal, so the slow corner takes their capacitance
+# times 1.12 and the fast one times 0.88, as the sign-off's maximum and
+# minimum RC do.
+set capacitance_factor [dict get {slow 1.12 typ 1 fast 0.88} $::env(CORNER)]
+set input [open $::env(LAYOUT_SPEF)]
 set output [open $::env(SPEF_FILE) w]
 set held {}
 set port_nets 0
+set units 0
 while {[gets $input line] >= 0} {
+  if {[regexp {^\*C_UNIT 1 PF$} $line]} {
+    set line "*C_UNIT $capacitance_factor PF"
+    incr units
+  }
   if {[string match {\*D_NET *} $line]} {
     set held [list $line]
     continue
@@ -40,9 +50,8 @@ while {[gets $input line] >= 0} {
 }
 close $input
 close $output
-file delete $::env(SPEF_FILE).full
-if {$port_nets == 0} {
-  error "no port net found in the extracted parasitics"
+if {$units != 1} {
+  error "no capacitance unit of 1 pF in the extracted parasitics"
 }
 puts "clock report: $port_nets port nets left unextracted"
 read_spef $::env(SPEF_FILE)

@@ -294,9 +294,9 @@ $(POWER_ECO_GDS): $(POWER_ECO_RESULTS)/6_final.gds $(FLOW_WORK)/stamps/gds.sha25
 # The two buffers at the top of the core clock tree become an inverter
 # pair in their places, which halves their stages on the path of every core
 # sink. Only the two cells are legalized and only the nets at their pins
-# rerouted, with the global router's layer adjustments at 0, so that the
-# long level 1 net takes a direct path and both halves of the tree keep
-# their balance. The session holds every path to the power ECO's floors
+# rerouted, with the global router's adjustments on Metal4 and Metal5 at 0,
+# so that the long level 1 net takes a direct path on them and both halves
+# of the tree keep their balance. The session holds every path to the power ECO's floors
 # and asks each slow scene for the gain; a second session times the routed
 # result by the same rules.
 CLOCK_ECO_VARIANT = clock_eco
@@ -305,7 +305,7 @@ CLOCK_ECO_WORK = $(FLOW_WORK)/$(CLOCK_ECO_VARIANT)
 CLOCK_ECO_GDS = $(CLOCK_ECO_RESULTS)/6_final_fill.gds
 CLOCK_ECO_ROOT_CELLS ?= sg13g2_inv_8 sg13g2_inv_16
 CLOCK_ECO_GAIN ?= 0.12
-CLOCK_ECO_ADJUST ?= 0
+CLOCK_ECO_ADJUST ?= Metal4 0 Metal5 0
 CLOCK_ECO_SETUP_GOAL ?= 0.25
 CLOCK_ECO_HOLD_GOAL ?= 0.08
 clock_eco_inputs = clock_eco.tcl clock_eco_check.tcl clock_eco_floors.tcl power_timing.tcl cut_resistance.tcl route_layers.tcl
@@ -321,7 +321,7 @@ CLOCK_ECO_ENV = $(POWER_ECO_ENV) KEEP_FILE=$(CLOCK_ECO_WORK)/kept_parents.txt \
 $(CLOCK_ECO_RESULTS)/5_route.odb: $(POWER_ECO_RESULTS)/6_final.odb $(FLOW_WORK)/stamps/clock_eco.sha256
 	mkdir -p $(CLOCK_ECO_RESULTS) $(CLOCK_ECO_WORK)
 	rm -f $(CLOCK_ECO_RESULTS)/5_* $(CLOCK_ECO_RESULTS)/6_* $(CLOCK_ECO_WORK)/*.odb
-	ODB_FILE=$(POWER_ECO_RESULTS)/5_route.odb $(CLOCK_ECO_ENV) CLOCK_ECO_ADJUST=$(CLOCK_ECO_ADJUST) \
+	ODB_FILE=$(POWER_ECO_RESULTS)/5_route.odb $(CLOCK_ECO_ENV) CLOCK_ECO_ADJUST="$(CLOCK_ECO_ADJUST)" \
 	  FILL_CELLS="$(FILL_CELLS)" SPEF_FILE=$(CLOCK_ECO_WORK)/clock_eco.spef \
 	  DRC_FILE=$(CLOCK_ECO_WORK)/route_drc.rpt ECO_FILE=$(CLOCK_ECO_WORK)/clock_eco.odb \
 	  $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/flow/clock_eco.tcl \
@@ -352,12 +352,15 @@ TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach macro,$(SRAM_MACROS),$(SRAM_HOME)/lib/$(macro)_typ_1p20V_25C.lib)
 
 # the specification's clock targets in every mode at every corner
+# The open OpenROAD extracts the layout's DEF, as the sign-off does.
+EXTRACTION_TOOL ?= openroad
 CLOCK_ODB ?= $(FLOW_RESULTS)/6_final.odb
 CLOCK_CONSTRAINTS ?= $(PROJECT_ROOT)/constraints
 CLOCK_WORK ?= $(FLOW_WORK)/clocks
-clock-report:
+clock-report: $(CLOCK_ODB:.odb=.def)
 	SLOW_LIB_FILES="$(SLOW_LIB_FILES)" TYP_LIB_FILES="$(TYP_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
 	  python3 $(PROJECT_ROOT)/flow/check_clocks.py --run --tool $(LAYOUT_TOOL) --odb $(CLOCK_ODB) \
+	  --def $(CLOCK_ODB:.odb=.def) --lefs $(LAYOUT_LEFS) --extract-tool $(EXTRACTION_TOOL) \
 	  --platform $(PLATFORM_DIR) --constraints $(CLOCK_CONSTRAINTS) \
 	  --work $(CLOCK_WORK) --jobs 3 --threads 4 --pending $(PROJECT_ROOT)/signoff/pending \
 	  $(if $(CLOCK_REFERENCE),--not-later-than $(CLOCK_REFERENCE)) \
@@ -370,9 +373,10 @@ BREAKDOWN_ODB ?= $(FLOW_RESULTS)/6_final.odb
 BREAKDOWN_CONSTRAINTS ?= $(PROJECT_ROOT)/constraints
 BREAKDOWN_WORK ?= $(FLOW_WORK)/breakdown
 .PHONY: clock-breakdown
-clock-breakdown:
+clock-breakdown: $(BREAKDOWN_ODB:.odb=.def)
 	SLOW_LIB_FILES="$(SLOW_LIB_FILES)" python3 $(PROJECT_ROOT)/flow/clock_breakdown.py --tool $(LAYOUT_TOOL) \
 	  --platform $(PLATFORM_DIR) --odb $(BREAKDOWN_ODB) --constraints $(BREAKDOWN_CONSTRAINTS) \
+	  --lefs $(LAYOUT_LEFS) --extract-tool $(EXTRACTION_TOOL) \
 	  --work $(BREAKDOWN_WORK) --out $(BREAKDOWN_WORK)/clock_breakdown.rst
 
 # hand-off views: GDS, abstract, netlists and the signed-off constraints,
