@@ -9,10 +9,11 @@ puts "clock eco: [dict size $setup_before] setup endpoints under $setup_floor ns
 
 # every cell and place before the change
 remove_fillers
-if {[info exists ::env(CLOCK_ECO_ADJUST)] && $::env(CLOCK_ECO_ADJUST) ne ""} {
-  foreach layer {Metal2 Metal3 Metal4 Metal5} {
-    set_global_routing_layer_adjustment $layer $::env(CLOCK_ECO_ADJUST)
-  }
+# The trunk nets take their whole capacity on Metal4 and Metal5; with the
+# flow's reserve there the level 1 net detoured and one half of the tree
+# came 0.04 ns later than the other.
+foreach {layer adjustment} $::env(CLOCK_ECO_ADJUST) {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
 set before [dict create]

@@ -27,7 +27,7 @@ reason = "the core clock's root buffer (clkbuf_0__01829_, sg13g2_buf_16) and the
 # Two cells change master and move to legal sites, and none is added or
 # removed. Three nets change pins; the incremental global route left
 # overflow around the die centre's trunk wires and rerouted the nets
-# around it, 89 in all in the development build of this stage, which
+# around it, 110 in all in the development build of this stage, which
 # repeats exactly at its fixed thread count.
 [[goal]]
 figure = "cells_added"
@@ -47,7 +47,7 @@ max = 2
 
 [[goal]]
 figure = "nets_rerouted"
-max = 89
+max = 110
 
 # Power on the workload, release 1.2's goal.
 [[goal]]
