@@ -276,7 +276,8 @@ def main():
         print(f"OPEN  {text} (pending: {pending[key]})")
     for miss in misses:
         print(f"MISS  {miss}")
-    for key in sorted(set(pending) - {key for key, _ in open_items}):
+    judged = {PENDING_KEYS[label] for _, _, label in limits}
+    for key in sorted((set(pending) & judged) - {key for key, _ in open_items}):
         problems.append(f"pending row clock-report-{key} has no miss under it and must be removed")
     for problem in problems:
         print(f"ERROR {problem}")
