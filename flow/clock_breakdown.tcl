@@ -2,6 +2,10 @@
 # and pad offsets, so that its late arrivals are the report's own.
 source $::env(PROJECT_ROOT)/flow/clock_report.tcl
 
+# the cuts' share of each net's resistance takes the technology LEF's values,
+# as the extraction did
+source $::env(PROJECT_ROOT)/flow/cut_resistance.tcl
+
 set block [ord::get_db_block]
 set units_per_micron [$block getDbUnitsPerMicron]
 set breakdown [open $::env(BREAKDOWN_FILE).part w]
