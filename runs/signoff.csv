@@ -16,6 +16,22 @@ boarfish,setup_slack_ns,0.347748
 boarfish,synth_cells,56057
 boarfish,timed_endpoints,66903
 boarfish,wire_length_um,4.67686e+06
+boarfish-clock_eco,bench_latency_cycles,235
+boarfish-clock_eco,bench_update_cycles,252
+boarfish-clock_eco,cell_area_um2,1.13416e+06
+boarfish-clock_eco,core_area_um2,3.41677e+06
+boarfish-clock_eco,die_area_um2,6.68222e+06
+boarfish-clock_eco,excepted_endpoints,2010
+boarfish-clock_eco,exceptions,43
+boarfish-clock_eco,hold_slack_ns,0.101862
+boarfish-clock_eco,max_delays_ns,75.902
+boarfish-clock_eco,multicycles,3
+boarfish-clock_eco,period_ns,7.692
+boarfish-clock_eco,power_mw,52.6638
+boarfish-clock_eco,setup_slack_ns,0.358633
+boarfish-clock_eco,synth_cells,56008
+boarfish-clock_eco,timed_endpoints,66913
+boarfish-clock_eco,wire_length_um,4.67938e+06
 boarfish-power_eco,bench_latency_cycles,235
 boarfish-power_eco,bench_update_cycles,252
 boarfish-power_eco,cell_area_um2,1.13418e+06
