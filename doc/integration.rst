@@ -43,16 +43,16 @@ SRAMs' fast view is characterized at -55 C.
 Power
 ~~~~~
 
-Release 1.2's release run (clean checkout of commit e4c918d) reported
-52.7 mW for the
-testbench's workload at 130 MHz, with every clock at its signed-off period
-and the typical corner. The registers take 30.2 mW, almost all of it in
-their clock pins, the clock network 11.3 mW, the pads 10.7 mW (10.3 mW of it
-the tx_clk output into its 10 pF board load), logic 0.4 mW and leakage
-0.02 mW. Release 1.1 took 58.4 mW on the same workload, 16.5 mW of it in
-the clock network; release 1.2 differs only in the size of the core
-clock's leaf buffers. The static IR drop was 0.32% (3.8 mV; release 1.1 0.36%), against the
-specification's limit of 3% on each supply net.
+Release 1.3's record run (development build of commit a93aa6e) reported
+52.7 mW (52.664) for the testbench's workload at 130 MHz, with every clock
+at its signed-off period and the typical corner. The registers take 30.2
+mW, almost all of it in their clock pins, the clock network 11.3 mW, the
+pads 10.7 mW (10.3 mW of it the tx_clk output into its 10 pF board load),
+logic 0.4 mW and leakage 0.02 mW. Release 1.2 took 52.675 mW and release
+1.1 58.4 mW on the same workload; release 1.2 resized the core clock's
+leaf buffers and release 1.3 changed only the two cells at the top of the
+tree. The static IR drop was 0.32% on release 1.2 (3.8 mV; release 1.1
+0.36%), against the specification's limit of 3% on each supply net.
 
 Board interfaces
 ----------------
@@ -297,12 +297,14 @@ been generated.
 Hand-off views
 --------------
 
-``make views`` writes every view of release 1.2 from the power ECO's
-routed database into ``build/power_eco/views``, and builds the layouts
-first when they are not current. ``make views-1.1`` writes release 1.1's
-into ``build/eco/views`` and ``make views-1.0`` release 1.0's into
-``build/flow/views``. The cell counts below are release 1.0's; release 1.2
-has release 1.1's cells, some of them smaller.
+``make views`` writes every view of release 1.3 from the clock ECO's
+routed database into ``build/clock_eco/views``, and builds the layouts
+first when they are not current. ``make views-1.2`` writes release 1.2's
+into ``build/power_eco/views``, ``make views-1.1`` release 1.1's into
+``build/eco/views`` and ``make views-1.0`` release 1.0's into
+``build/flow/views``. The cell counts below are release 1.0's; releases
+1.2 and 1.3 have release 1.1's cells, some of them smaller, and in release
+1.3 two tree buffers are inverters.
 ``VIEWS_ODB`` and ``VIEWS_CONSTRAINTS`` name another routed database and the
 constraints it was signed off with.
 
@@ -359,10 +361,14 @@ Open items
 
 * The reference's falling edge starts the core clock, and the pad's falling
   delay grows with the board's edge. At the slowest edge allowed (0.8 ns)
-  and the slow corner, the latest core sink arrives 3.547 ns after the pad
-  in release 1.2 (3.558 ns in release 1.1), over the specification's
-  3.5 ns, timed with the technology LEF's via resistance. Board timing that
-  rests on the insertion delay must allow for it.
+  and the slow corner, with the sign-off's parasitics, the latest core sink
+  arrives 3.470 ns after the pad in release 1.3 (func_b; 3.449 ns in
+  func_a), under the specification's 3.5 ns but 0.020 ns over the
+  release's own target of 3.45 ns, which would keep margin for the metal
+  fill's coupling on clock nets (estimated at about 0.01 ns). Releases 1.0
+  to 1.2 miss the limit (release 1.2: 3.607 ns). Board timing that rests
+  on the insertion delay must use the figures of the release it builds
+  with.
 * Release 1.0 only: ``ref_sel`` must hold each value for 60 ns, because a
   pulse of 13 to 39 ns can enable both sides of the switch and cut a phase
   of the core clock. Release 1.1 removes this requirement.

@@ -820,20 +820,28 @@ The insertion delay from any clock pad through the conditioning stage and both
 multiplexers to the registers must stay under 3.5 ns in each mode, and the
 core skew under 0.6 ns. Port registers of each clock stay within 300 ps of
 that clock's mean arrival, and the transmit registers and divider within
-100 ps of each other. The path at the slow corner in func_a, on the routed
-layout, with the slowest board edge at the pad (clock report of the layout
-described in the runs records):
+100 ps of each other. Release 1.3 aims its latest core sink at 3.45 ns,
+which leaves 0.05 ns for the metal fill's coupling on clock nets and for
+the tree's variation between builds. The budget of the latest sink's path
+at the slow corner in func_a, on release 1.3's routed layout, with the
+slowest board edge at the pad, the technology LEF's via resistance and the
+slow corner's 1.12 times the extraction's nominal capacitance:
 
 ============================================= ==========
 stage                                         delay
 ============================================= ==========
-pad, falling transition, 0.8 ns board edge    1.21 ns
-four inverters from the north pads to the     0.28 ns
+pad, falling transition, 0.8 ns board edge    1.212 ns
+four inverters from the north pads to the     0.308 ns
 die centre
-conditioning gate and switch                  0.27 ns
-scan multiplexer                              0.20 ns
-tree from the centre to the latest register   1.48 ns
+conditioning gate and switch                  0.273 ns
+scan multiplexer                              0.222 ns
+root inverter pair (inv_8, inv_16)            0.226 ns
+tree levels 2 to 6 to the latest register     1.209 ns
+total                                         3.449 ns
 ============================================= ==========
+
+func_b's path differs only at the entry (reference wire 0.331 ns, 3.470
+ns in all). The mean core sink arrives 0.113 ns before the latest.
 
 The core clock rises with the pad's falling transition (see Reference
 conditioning), so the conditioning lag is not in this path, but the pad's
@@ -842,19 +850,28 @@ driver in place of the 0.8 ns edge it is about 0.35 ns shorter. Each
 reference crosses to the centre through four kept ``sg13g2_inv_16``, which
 make the two references' wires alike. ``scan_clk`` enters from the south at
 about the same distance from the centre as the references from the north.
-The tree is built from the 8 and 16 drive buffers and inverters only, and
-the transmit registers and divider hang below one kept buffer in their
-region, so that the tree gives them one subtree.
+
+The tree is built from the 8 and 16 drive buffers and inverters only, with
+leaf buffers of 2 and 4 drive on early branches, and the transmit registers
+and divider hang below one kept buffer in their region, so that the tree
+gives them one subtree. The multiplexer drives an ``sg13g2_inv_8`` beside
+it, which drives an ``sg13g2_inv_16`` 200 um away; that pair replaces the
+two buffers of releases 1.0 to 1.2, keeps the clock's polarity with two
+stages instead of four, and feeds the two level 2 buffers, one for each
+half of the core. Five levels below the pair reach the registers; the lane
+clock gates sit at level 3 or 4 with four or five levels below them.
 
 The project's clock report (``make clock-report``) measures, in every mode
 at the slow, typical and fast corners, the arrival at every core clock sink
-from the clock pad's input pin, with the port nets left unextracted and
-the technology LEF's via resistance, as in the sign-off's parasitics, and
-the slowest board edge at the reference pads. Insertion is judged on the
+from the clock pad's input pin, with the slowest board edge at the
+reference pads. Its parasitics are those of the sign-off: the OpenROAD
+extraction of the layout with the kit's rules and the technology LEF's
+via resistance, capacitance times 1.12 at the slow corner and 0.88 at the
+fast one, and port nets left unextracted. Insertion is judged on the
 latest sink, and skew as the spread of the latest arrivals over all core
-sinks, SRAMs included. The path table above was measured with a tenth of
-the LEF's via resistance. With the LEF's, release 1.2's latest sink arrives
-at 3.547 ns in func_b at the slow corner, and the limit is not met.
+sinks, SRAMs included. Releases 1.0 to 1.2 miss the limit (release 1.2:
+3.607 ns in func_b at the slow corner). Release 1.3 meets it (3.470 ns)
+and misses its own target of 3.45 ns by 0.020 ns in func_b.
 
 Transmit margin
 ~~~~~~~~~~~~~~~

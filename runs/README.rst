@@ -40,22 +40,35 @@ run commit  stage reached       WNS (ns) TNS (ns) hold (ns) overflow DRC cells  
 25  62c1809 power ECO, checks   +0.358   0        +0.102    420      0   n/a    n/a        LEF via resistance, routed check: 3 parent nets kept, 52.7 mW
 26  e4c918d whole sign-off      +0.348   0        +0.102    420      0   69,100 1,143,517  clean checkout, make signoff: base PASS, power ECO as run 25
 27  c9646ca power ECO release   +0.358   0        +0.102    420      0   69,109 1,134,178  release 1.2: PASS, 31 passed (after --record)
+28  (tree)  clock ECO, checks   n/a      n/a      +0.062    91       0   n/a    n/a        inverter pair with the flow's adjustments: tree halves 0.041 apart
+29  dc330fa clock ECO, checks   +0.308   0        +0.102    19       0   n/a    n/a        adjustments 0: rules kept, 3.479 ns with sign-off parasitics
+30  (tree)  clock ECO, checks   n/a      n/a      +0.094    85       0   n/a    n/a        0.15 on every layer: level 1 net 951 um, 6 breaches
+31  (tree)  clock ECO, checks   n/a      n/a      +0.103    35       0   n/a    n/a        clock nets on Metal4-5: level 1 net 892 um, 2 breaches
+32  (tree)  clock ECO, checks   n/a      n/a      +0.089    90       0   n/a    n/a        as run 30 with clock nets on Metal4-5: 11 breaches
+33  (tree)  clock ECO, checks   n/a      n/a      n/a       107      0   n/a    n/a        reference repeaters 1-2 out: func_a 3.662 ns, rejected
+34  (tree)  clock ECO, checks   n/a      n/a      n/a       159      0   n/a    n/a        reference repeaters 2-3 out: func_b 3.556 ns, rejected
+35  a93aa6e clock ECO, checks   +0.308   0        +0.102    25       0   n/a    n/a        adjustments 0 on Metal4-5 only: 3.470 ns, the stage
+36  a93aa6e clock ECO record    +0.359   0        +0.102    25       0   69,109 1,134,161  --record --only on the figure checks: 16 passed, row written
 === ======= =================== ======== ======== ========= ======== === ====== ========== =============================================================
 
 Rows marked (tree) ran on the working tree between the commits around them;
 the regions of runs 5 and 9 were never committed. The global-route overflow
 is the router's total over-capacity count; detailed routing cleared it. For
-the power ECO (runs 24 on) it is the tracks over the adjusted capacity
-that the incremental global route left after its reroute passes, every one
-of them on an edge with free tracks.
+the power and clock ECOs (runs 24 on) it is the tracks over the adjusted
+capacity that the incremental global route left after its reroute passes,
+every one of them on an edge with free tracks. The clock ECO's trials
+(runs 28 to 35) give the worst setup (func_a, slow) and hold (fast) of
+the ECO's own routed session, which reads setup about 0.05 ns under the
+sign-off; where a trial's check stopped at its rule breaches, hold is the
+worst breach it printed and n/a marks what it did not reach.
 
 Records of the runs that decided something: ``synthesis-lanes.rst``, ``place-first.rst``, ``place-spread.rst``,
 ``tree-first.rst``, ``route-first.rst``, ``route-hold.rst``,
 ``signoff-first.rst``, ``signoff-second.rst``, ``tree-centre.rst``, ``signoff-third.rst``,
 ``mutant-survivors.rst``, ``layer-check.rst``, ``clock-entry.rst``, ``closure-paths.rst``,
 ``switch-closing.rst``, ``drc-extra.rst``, ``signoff-closing.rst``, ``switch-eco.rst``,
-``power-analysis.rst`` and ``power-eco.rst``. The slack of runs 11, 12, 15, 16 and 21 to 27 and the
-area of runs 11, 16, 21 to 23, 26 and 27 are the sign-off command's (worst over modes and corners, hold at the fast
+``power-analysis.rst``, ``power-eco.rst``, ``clock-breakdown.rst`` and ``clock-eco.rst``. The slack of runs 11, 12, 15, 16, 21 to 27 and 36 and the
+area of runs 11, 16, 21 to 23, 26, 27 and 36 are the sign-off command's (worst over modes and corners, hold at the fast
 corner); the other rows are the flow's.
 
 RTL freeze
