@@ -21,6 +21,7 @@ boarfish-clock_eco,bench_update_cycles,252
 boarfish-clock_eco,cell_area_um2,1.13416e+06
 boarfish-clock_eco,core_area_um2,3.41677e+06
 boarfish-clock_eco,die_area_um2,6.68222e+06
+boarfish-clock_eco,drive_latency_over_interval,-17
 boarfish-clock_eco,excepted_endpoints,2010
 boarfish-clock_eco,exceptions,43
 boarfish-clock_eco,hold_slack_ns,0.101862
