@@ -56,6 +56,26 @@ compared equal to the one that the release run checked::
 
 The resized leaf buffers added no marker.
 
+Release 1.3
+-----------
+
+``signoff run signoff/boarfish_clock_eco_extra.toml --only drc`` ran on
+the clock ECO's filled GDS of the development build, beside the release
+checkout's ``make signoff``. Its first run ended with exit status 1 after
+about 45 minutes and printed no check line: its six extra-rule, front-end,
+well and back-end decks had ended, one extra-rule deck's log stopped after
+its GDS warnings, and no report was written. The cause was not found. The
+second run, on the same GDS, passed in 54 minutes::
+
+    PASS  drc          3 of 3 items passed, 3225 s
+            note: not counted: 1090 markers inside black boxes, where a bond pad
+            meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5,
+            Pad.fR_TM1, Pad.fR_TM2)
+
+That GDS compared equal with ``strmcmp`` to the one that the release
+checkout built (the files are not equal byte for byte), and the two DEFs
+are equal byte for byte. The inverter pair added no marker.
+
 Runs by hand on the layout of 6cc6119
 -------------------------------------
 
