@@ -52,6 +52,7 @@ run commit  stage reached       WNS (ns) TNS (ns) hold (ns) overflow DRC cells  
 37  913ceae whole sign-off      +0.348   0        +0.102    25       0   69,100 1,143,517  clean checkout, make signoff: base PASS, clock ECO as run 35
 38  913ceae clock ECO release   +0.359   0        +0.102    25       0   69,109 1,134,161  release 1.3: 30 passed, FAIL on record only (goals' figure missing)
 39  eaf2ec9 clock ECO record    +0.359   0        +0.102    25       0   69,109 1,134,161  --record with goals in the release checkout: row rewritten
+40  eaf2ec9 clock ECO release   +0.359   0        +0.102    25       0   69,109 1,134,161  release 1.3: PASS, 31 passed
 === ======= =================== ======== ======== ========= ======== === ====== ========== =============================================================
 
 Rows marked (tree) ran on the working tree between the commits around them;
@@ -70,8 +71,8 @@ Records of the runs that decided something: ``synthesis-lanes.rst``, ``place-fir
 ``signoff-first.rst``, ``signoff-second.rst``, ``tree-centre.rst``, ``signoff-third.rst``,
 ``mutant-survivors.rst``, ``layer-check.rst``, ``clock-entry.rst``, ``closure-paths.rst``,
 ``switch-closing.rst``, ``drc-extra.rst``, ``signoff-closing.rst``, ``switch-eco.rst``,
-``power-analysis.rst``, ``power-eco.rst``, ``clock-breakdown.rst`` and ``clock-eco.rst``. The slack of runs 11, 12, 15, 16, 21 to 27 and 36 to 39 and the
-area of runs 11, 16, 21 to 23, 26, 27 and 36 to 39 are the sign-off command's (worst over modes and corners, hold at the fast
+``power-analysis.rst``, ``power-eco.rst``, ``clock-breakdown.rst`` and ``clock-eco.rst``. The slack of runs 11, 12, 15, 16, 21 to 27 and 36 to 40 and the
+area of runs 11, 16, 21 to 23, 26, 27 and 36 to 40 are the sign-off command's (worst over modes and corners, hold at the fast
 corner); the other rows are the flow's.
 
 RTL freeze
