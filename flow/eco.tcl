@@ -37,6 +37,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# late core clock sinks, in release 2.0's flow variant (clock_tail_routed.tcl)
+if {[info exists ::env(CLOCK_TAIL)] && $::env(CLOCK_TAIL) eq "1"} {
+  source $::env(PROJECT_ROOT)/flow/clock_tail_routed.tcl
+}
+
 # slew and load on the extracted wires, then hold
 # The extraction counts the pad cells' pin shapes as wire, so the port nets
 # read over a picofarad. They are left to the pads, which drive the board.

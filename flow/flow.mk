@@ -59,8 +59,8 @@ place_inputs = scan_stitch.tcl route_layers.tcl
 cts_inputs = pre_cts.tcl post_cts.tcl $(VARIANT_CTS_INPUTS)
 cts_settings = $(LAYOUT_CTS_OPTIONS)
 route_inputs = route_layers.tcl
-eco_inputs = eco.tcl
-eco_settings = $(ECO_SETUP_MARGIN)
+eco_inputs = eco.tcl $(VARIANT_ECO_INPUTS)
+eco_settings = $(ECO_SETUP_MARGIN)$(if $(ECO_CLOCK_TAIL), clock tail)
 gds_inputs = finish_gds.py
 switch_eco_inputs = switch_eco.tcl switch_patch.py route_layers.tcl
 power_eco_inputs = power_eco.tcl power_timing.tcl power_eco_check.tcl cut_resistance.tcl route_layers.tcl
@@ -158,7 +158,7 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_WORK)/stamps/
 # 5_3_fillcell.odb keeps the routed design from before the repair.
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_WORK)/stamps/eco.sha256
 	ODB_FILE=$< ECO_FILE=$@ ECO_MODES="$(TIMING_MODES)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  CONSTRAINTS_DIR=$(FLOW_CONSTRAINTS) \
+	  CONSTRAINTS_DIR=$(FLOW_CONSTRAINTS) CLOCK_TAIL=$(ECO_CLOCK_TAIL) \
 	  PROJECT_ROOT=$(PROJECT_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
 	  SPEF_FILE=$(FLOW_WORK)/eco.spef DRC_FILE=$(FLOW_WORK)/eco_drc.rpt \

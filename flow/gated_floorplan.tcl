@@ -42,4 +42,44 @@ if {$tied == 0} {
   error "clock gates: no inferred gate found"
 }
 
+# one gate for each enable
+# Synthesis splits the registers of one enable over gates of at most eight,
+# the fanout limit of the gate's output, since it builds no tree behind a
+# gate: 475 gates for 143 enables. The tree builder hangs a buffer under
+# each, so that 459 gates and their buffers took the place of leaves and
+# the whole core was balanced one level deeper than in release 1.3 (mean
+# core sink 3.433 ns in func_b). Gates that share their clock and enable
+# (and their test enable, scan_en above) are equal, so each enable keeps
+# one gate, which drives all of its registers and gets a tree of its own:
+# the mean sink came 0.09 ns earlier. The gate that stays is the first in
+# the netlist's order, and the others go with their output nets.
+set enables [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match *u_gate.u_cell [$inst getName]]} {
+    continue
+  }
+  set key [lmap pin {CLK GATE SCE} {[[$inst findITerm $pin] getNet] getName}]
+  dict lappend enables $key $inst
+}
+set merged 0
+dict for {key gates} $enables {
+  set kept_net [[[lindex $gates 0] findITerm GCLK] getNet]
+  foreach gate [lrange $gates 1 end] {
+    set net [[$gate findITerm GCLK] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $gate} {
+        $iterm disconnect
+        $iterm connect $kept_net
+      }
+    }
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $net
+    incr merged
+  }
+}
+puts "clock gates: $tied inferred gates joined into [dict size $enables], one for each enable ($merged removed)"
+if {[dict size $enables] == 0 || $merged == 0} {
+  error "clock gates: no two inferred gates share an enable"
+}
+
 source [file join [file dirname [info script]] scan_replace.tcl]

@@ -3,7 +3,8 @@
 # carry every core sink, each two stages deep. Inverters in their places
 # keep the polarity with half the stages. The first is the smaller, so that
 # the multiplexer's NAND sees a light load. Where the builder has started
-# the tree with an inverter itself, the top stands as built.
+# the tree with an inverter itself, the top stands as built, with the first
+# one of the smaller size.
 set block [ord::get_db_block]
 proc tree_loads {net} {
   lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}
@@ -16,7 +17,7 @@ proc make_inverter {inst master} {
   set name [$inst getName]
   set old_master [[$inst getMaster] getName]
   set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
+  set output [tree_output $inst]
   set location [$inst getLocation]
   set orient [$inst getOrient]
   odb::dbInst_destroy $inst
@@ -42,10 +43,17 @@ if {[lsearch -not -glob $masters sg13g2_buf_*] < 0} {
   foreach inst $level_1 {
     make_inverter $inst sg13g2_inv_16
   }
+} elseif {[lindex $masters 0] eq "sg13g2_inv_16"} {
+  # a root inverter of the larger size loaded the multiplexer's NAND, whose
+  # delay rose from 0.11 to 0.18 ns
+  make_inverter $root sg13g2_inv_8
 } elseif {![string match sg13g2_inv_* [lindex $masters 0]]} {
   error "clock tree: the core tree starts with $masters, neither buffers nor an inverter"
 }
 detailed_placement
 check_placement
+
+estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_tail.tcl]
 
 source [file join [file dirname [info script]] post_cts.tcl]
