@@ -45,14 +45,17 @@ if {$tied == 0} {
 # one gate for each enable
 # Synthesis splits the registers of one enable over gates of at most eight,
 # the fanout limit of the gate's output, since it builds no tree behind a
-# gate: 475 gates for 143 enables. The tree builder hangs a buffer under
+# gate: 475 gates on 134 enable nets. The tree builder hangs a buffer under
 # each, so that 459 gates and their buffers took the place of leaves and
 # the whole core was balanced one level deeper than in release 1.3 (mean
-# core sink 3.433 ns in func_b). Gates that share their clock and enable
-# (and their test enable, scan_en above) are equal, so each enable keeps
-# one gate, which drives all of its registers and gets a tree of its own:
-# the mean sink came 0.09 ns earlier. The gate that stays is the first in
-# the netlist's order, and the others go with their output nets.
+# core sink 3.433 ns in func_b). Gates that share their clock, enable and
+# test enable (scan_en above) are equal, so each such group keeps one gate,
+# which drives all of its registers and gets a tree of its own: the mean
+# sink came 0.09 ns earlier. The floorplan's timing repair has buffered 9
+# enable nets by now, and the groups are taken by the nets as they stand
+# (143 gates); taken through those buffers (134 gates), one trial's tree
+# came 0.4 ns later. The gate that stays is the first in the netlist's
+# order, and the others go with their output nets.
 set enables [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match *u_gate.u_cell [$inst getName]]} {
