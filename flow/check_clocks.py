@@ -184,7 +184,8 @@ def main():
     parser.add_argument("--insertion-target", type=float,
                         help="a release's own insertion target in ns, under the specification's limit")
     parser.add_argument("--known-miss", action="append", default=[], choices=list(PENDING_KEYS),
-                        help="a limit that this released layout is known to miss; shown, not failed")
+                        help="a limit that this layout is known to miss (an early stage, or a layout "
+                             "not released); shown, not failed")
     args = parser.parse_args()
 
     sessions = [(mode, corner) for mode in args.modes for corner in args.corners]
@@ -271,7 +272,7 @@ def main():
     print("mean is shown beside it. root is the core clock root at the scan multiplexer output. skew reg")
     print("leaves the memories out and sta skew is the timer's own setup skew, both for comparison only.")
     for text in known:
-        print(f"KNOWN {text} (a released layout's known miss)")
+        print(f"KNOWN {text} (a known miss, named by the caller with --known-miss)")
     for key, text in open_items:
         print(f"OPEN  {text} (pending: {pending[key]})")
     for miss in misses:

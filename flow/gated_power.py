@@ -463,7 +463,10 @@ def main():
         if key not in families or key not in plan:
             fail(f"family {key[0]}, {key[1]} is only in the {'plan' if key in plan else 'layout'}")
         entry, expected = families[key], plan[key]
-        if (entry["gates"], entry["registers"]) != (expected["gates"], expected["registers"]):
+        # the layout joins the gates of one enable, so a family may have
+        # fewer gates than the plan's synthesis count, never more, and its
+        # registers are the plan's
+        if entry["registers"] != expected["registers"] or not 0 < entry["gates"] <= expected["gates"]:
             fail(f"family {key[0]}, {key[1]}: {int(entry['gates'])} gates on {int(entry['registers'])} registers "
                  f"in the layout, {expected['gates']} on {expected['registers']} in the plan")
         saving = entry["old pins"] + entry["old leaves"] - sum(entry[name] for name in parts[2:])
