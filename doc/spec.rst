@@ -921,8 +921,14 @@ MAC array     ``u_array``      56    448       bank upper words, configuration
 total                          475   3,090
 ============= ================ ===== ========= ===================================
 
-An 18-bit state or drive row is split over three gates of six registers,
-and no gate drives more than eight. The MAC array's lanes keep the 16 lane
+Synthesis splits an 18-bit state or drive row over three gates of six
+registers, so that no gate drives more than eight, the fanout limit of the
+gate's output: 475 gates on 134 enable nets. The layout joins the gates
+that share their clock, enable and test enable nets into one, which drives
+their registers through a tree of its own. The floorplan stage's timing
+repair buffers some enable nets before the join, so 143 inferred gates
+stand in the layout (90 in the operand spine, 39 in the register file and
+14 in the MAC array). The MAC array's lanes keep the 16 lane
 gates of the RTL, whose test enable is ``test_mode``. All other registers
 are clocked as in release 1.1. The clock entry, the synchronizers, the
 transmit divider and the port registers of the receive, transmit and ring
@@ -947,8 +953,14 @@ Clock tree
 The core tree is built by the router's tree builder with the settings of
 releases 1.0 to 1.3 (leaves aimed at 150 ps of slew at the slow corner, the
 8 and 16 drive buffers and inverters, and the non-default rule above the
-registers). Three steps come before it:
+registers). Before it:
 
+* The gates that share their clock, enable and test enable nets are
+  joined into one gate, before placement, just after their test enable is
+  tied (above). With one gate for each six to eight registers, the builder
+  hung a buffer under each of 459 gates at level 6 and balanced the whole
+  core one level deeper than release 1.3's tree; with the gates joined, an
+  ungated register is again five buffers below the root pair.
 * A scan lockup latch clocked from a gate's output is moved to the gate's
   input clock net. In shift the gates are open, so the latch sees the same
   edges earlier, and it is no longer the latest sink behind the gate.
@@ -958,14 +970,24 @@ registers). Three steps come before it:
   before the switch's inputs) is moved to the die centre with the switch.
 
 After the tree the core tree starts with an inverter pair. Where the
-builder starts with inverters the top is kept as built. Otherwise the
-buffer below the multiplexer is replaced by an ``sg13g2_inv_8`` and the
-buffers below it by ``sg13g2_inv_16``. The builder puts a buffer below each
-inferred gate and balances the rest of the core against the gate and that
-buffer. In the development build described below, 459 of the 475 inferred
-gates stand at level 6 with their buffer at level 7, and the latest sink,
-an ungated register, is reached through six buffer levels below the pair,
-one more than the registers of release 1.3.
+builder starts with inverters the top is kept as built, with an
+``sg13g2_inv_8`` as the first, which keeps the multiplexer's NAND lightly
+loaded; otherwise the buffer below the multiplexer is replaced by an
+``sg13g2_inv_8`` and the buffers below it by ``sg13g2_inv_16``. Two steps
+then work on the latest branches:
+
+* On the placed tree, before timing repair, the latest core sink's way is
+  taken from its leaf upwards, round by round, and the first change that
+  makes the latest sink earlier in the placement estimate is kept: a cell
+  on the way is hung on another tree cell of the same clock (the same gate
+  above it, or none) and polarity, within 250 um, with fewer than eight
+  loads and an output 0.02 to 0.12 ns earlier than its own driver's, or
+  else is made the larger size of its kind. The bound keeps the early
+  sinks where they are.
+* On the routed tree, in the ECO stage on the extracted wires, the cells on
+  the latest sink's way are made the larger size of their kind while the
+  latest arrival falls. The resized cells are legalized and rerouted with
+  the ECO's other changes.
 
 Insertion budget
 ~~~~~~~~~~~~~~~~
@@ -975,45 +997,39 @@ target of 3.45 ns. The figures in this section come from the clock report
 on a development layout of the release 2.0 flow (``make gated``), at the
 slow corner with the 0.8 ns board edge and the sign-off's parasitics. They
 are development-build figures and belong to no release. The latest core
-sink arrives at 3.560 ns in func_b and 3.520 ns in func_a (release 1.3:
-3.470 and 3.449 ns), and the mean sink at 3.433 and 3.393 ns. Core skew is
-0.273 ns at the slow corner, 0.189 ns at the typical and 0.161 ns at the
-fast one, and the transmit registers and divider lie within 0.016 ns of
-each other at the slow corner.
+sink arrives at 3.506 ns in func_b and 3.473 ns in func_a (release 1.3:
+3.470 and 3.449 ns), and the mean sink at 3.345 and 3.312 ns (release 1.3:
+3.357 ns in func_b). Core skew is 0.294 ns at the slow corner, 0.222 ns at
+the typical and 0.184 ns at the fast one, and the transmit registers and
+divider lie within 0.003 ns of each other at the slow corner.
 
 The budget below is for the latest sink's path in func_b, whose entry is
-the longer. The entry from the pad to the root inverter's input (1.996 ns at
-the multiplexer output) is set by the pad, the reference wire, the
-conditioning gate, the switch and the multiplexer, none of which the gating
-changes. The root pair and the trunk are taken as built. What remains of
-3.45 ns is the budget of the last stage, which on a gated register is the
-gate and the buffer below it. On the latest sink, an ungated register,
-levels 6 and 7 are two buffers balanced against a gate and its buffer:
+the longer. The entry from the pad to the root inverter's input is set by
+the pad, the reference wire, the conditioning gate, the switch and the
+multiplexer, none of which the gating changes. The latest sink is a
+register of the MAC array's root write data, behind one of the two gates
+whose registers lie up to 1,950 um apart; the first buffer below that gate
+drives 1,419 um of wire.
 
 =================================== ======== ============
 stage                               budget   development
                                              build
 =================================== ======== ============
-pad to the root inverter's input    2.001 ns 2.001 ns
-root inverter pair (inv_8, inv_16)  0.273 ns 0.273 ns
-tree levels 2 to 5                  0.913 ns 0.913 ns
-levels 6 and 7                      0.263 ns 0.373 ns
-total                               3.450 ns 3.560 ns
+pad to the root inverter's input    2.025 ns 2.025 ns
+root inverter pair (inv_8, inv_16)  0.282 ns 0.282 ns
+tree levels 2 and 3                 0.412 ns 0.412 ns
+clock gate (level 4)                0.183 ns 0.183 ns
+the gate's tree (levels 5 to 7)     0.548 ns 0.604 ns
+total                               3.450 ns 3.506 ns
 =================================== ======== ============
 
-Under the limit the last stage may take 0.313 ns. One leaf stage fits
-(0.173 ns at level 7 on this path) and two do not. A gate that drives its
-six to eight registers itself, in place of a leaf, takes 0.29 to 0.40 ns
-after its clock pin in the kit's slow Liberty tables (estimate). The tree
-must then reach the gate's clock pin earlier than the leaves around it by
-what the gate takes beyond a leaf, with no buffer below the gate. The
-builder does not do this with the settings above, nor when the trees are
-built from a list of clock nets, which leaves the listed trees unbalanced
-against each other.
-
-Against release 1.3 in func_a, the entry is 0.053 ns shorter (1.962
-against 2.015 ns) and the tree from the root inverter's input 0.123 ns
-longer (1.558 against 1.435 ns). The tree as built misses the
-specification's 3.5 ns by 0.060 ns in func_b and by 0.020 ns in func_a,
-and the 3.45 ns target by 0.110 ns in func_b. No layout built so far meets
-the budget, and release 2.0 is not released.
+Under the specification's 3.5 ns the gate's tree may take 0.598 ns, and
+under the 3.45 ns target 0.548 ns. Eight core sinks arrive after 3.5 ns and
+187 after 3.45 ns, under four gates (the two write-data gates, one
+48-register spine gate and one more array gate) and in two ungated
+branches. Against release 1.3 in func_b, the mean sink is 0.012 ns earlier
+and the latest 0.036 ns later: the tree's spread, 0.161 ns from the mean
+to the latest sink against 0.113 ns in release 1.3, is what misses. The
+layout misses the specification's 3.5 ns by 0.006 ns in func_b and meets
+it in func_a, and misses the 3.45 ns target by 0.056 ns in func_b; release
+2.0 is not released.

@@ -64,6 +64,32 @@ run commit  stage reached       WNS (ns) TNS (ns) hold (ns) overflow DRC cells  
 49  (tree)  gated, detailed rt  n/a      n/a      n/a       n/a      0   n/a    n/a        run 8: inverter pairs at levels 2-3, 3.629 ns, dropped
 50  (tree)  gated, detailed rt  n/a      n/a      n/a       n/a      0   n/a    n/a        run 10: a tree of inverters alone, 3.906 ns, dropped
 51  (tree)  gated, detailed rt  n/a      n/a      n/a       n/a      0   n/a    n/a        run 11: skew bound 0.15 ns, 3.733 ns, dropped
+52  (tree)  gated, detailed rt  n/a      n/a      n/a       n/a      0   n/a    n/a        run 12: gates as leaves of the tree: 3.950 ns, slew 1.6 ns, dropped
+53  (tree)  gated, detailed rt  n/a      n/a      n/a       n/a      0   n/a    n/a        run 13: tree evened out after it was built: 3.578 ns, dropped
+54  (tree)  gated, detailed rt  n/a      n/a      n/a       n/a      0   n/a    n/a        run 14: slew aim 0.12 ns: 3.623 ns, dropped
+55  (tree)  gated, detailed rt  n/a      n/a      n/a       n/a      0   n/a    n/a        run 15: slew aim 0.10 ns: 3.547 ns, skew 0.206, dropped
+56  (tree)  gated, detailed rt  n/a      n/a      n/a       n/a      0   n/a    n/a        run 16: one gate for each enable (143): mean 3.342, latest 3.582 ns
+57  (tree)  gated, detailed rt  n/a      n/a      n/a       n/a      0   n/a    n/a        run 17: gates regrouped after placement, 200 um: 3.844 ns, dropped
+58  (tree)  gated, detailed rt  n/a      n/a      n/a       n/a      0   n/a    n/a        run 18: regrouped, 350 um: 3.518 ns, dropped
+59  (tree)  gated, detailed rt  n/a      n/a      n/a       n/a      0   n/a    n/a        run 19: regrouped, 600 um: 3.767 ns, dropped
+60  (tree)  gated, detailed rt  n/a      n/a      n/a       n/a      0   n/a    n/a        run 20: run 16, gates over 600 um split: 3.872 ns, dropped
+61  (tree)  gated, detailed rt  n/a      n/a      n/a       n/a      0   n/a    n/a        run 21: regrouped through buffers, 500 um: 3.659 ns, dropped
+62  (tree)  gated, detailed rt  n/a      n/a      n/a       n/a      0   n/a    n/a        run 22: regrouped through buffers, 800 um: 3.532 ns, dropped
+63  (tree)  gated, detailed rt  n/a      n/a      n/a       n/a      0   n/a    n/a        run 23: regrouped by clock and enable, 800 um: 3.621 ns, dropped
+64  (tree)  gated, detailed rt  n/a      n/a      n/a       n/a      0   n/a    n/a        run 24: regrouped by clock and enable, 500 um: 3.824 ns, dropped
+65  (tree)  gated, detailed rt  n/a      n/a      n/a       n/a      0   n/a    n/a        run 25: run 16, placed tail moved without bound: 3.507 ns, skew 0.78
+66  (tree)  gated, detailed rt  n/a      n/a      n/a       n/a      0   n/a    n/a        run 26: run 9 with the same tail moves: 3.582 ns, dropped
+67  (tree)  gated, detailed rt  n/a      n/a      n/a       n/a      0   n/a    n/a        run 27: run 25 with moves bounded to 0.02-0.12 ns: 3.539 ns
+68  (tree)  gated, detailed rt  n/a      n/a      n/a       n/a      0   n/a    n/a        run 28: run 27 with routed tail upsizing: 3.506 ns, kept
+69  (tree)  gated, ECO stage    n/a      n/a      n/a       n/a      n/a n/a    n/a        run 29: smaller cells beside the way: no change, stopped
+70  (tree)  gated, detailed rt  n/a      n/a      n/a       n/a      0   n/a    n/a        run 30: at most 24 registers a gate: 3.660 ns, dropped
+71  (tree)  gated, detailed rt  n/a      n/a      n/a       n/a      0   n/a    n/a        run 31: at most 16 registers a gate: 4.216 ns, dropped
+72  (tree)  gated, ECO stage    n/a      n/a      n/a       n/a      n/a n/a    n/a        run 32: two spread gates split (22 copies): estimate later, stopped
+73  (tree)  gated, detailed rt  n/a      n/a      n/a       n/a      0   n/a    n/a        run 33: run 28 with slew aim 0.10 ns: 3.730 ns, dropped
+74  (tree)  gated, detailed rt  n/a      n/a      n/a       n/a      0   n/a    n/a        run 34: run 28 with level 1 split in two: 3.619 ns, dropped
+75  04f57bb gated, detailed rt  +0.348   n/a      +0.091    10,362   0   63,729 1,103,112  run 35: run 28 built by make gated: 3.506 ns (3.473 func_a)
+76  04f57bb gated, ECO stage    n/a      n/a      n/a       n/a      n/a n/a    n/a        run 36: two spread gates split (6 copies): estimate later, stopped
+77  04f57bb gated, detailed rt  n/a      n/a      n/a       n/a      0   n/a    n/a        run 37: gates grouped through the enables' buffers (134): 3.905 ns, dropped
 === ======= =================== ======== ======== ========= ======== === ====== ========== =============================================================
 
 Rows marked (tree) ran on the working tree between the commits around them;
@@ -84,10 +110,10 @@ Records of the runs that decided something: ``synthesis-lanes.rst``, ``place-fir
 ``switch-closing.rst``, ``drc-extra.rst``, ``signoff-closing.rst``, ``switch-eco.rst``,
 ``power-analysis.rst``, ``power-eco.rst``, ``clock-breakdown.rst``, ``clock-eco.rst``, ``gating-plan.rst``,
 ``gated-layout.rst`` and ``gated-power.rst``, and of each release
-``release-1.0.rst``, ``release-1.1.rst``, ``release-1.2.rst`` and ``release-1.3.rst``. The slack of runs 11, 12, 15, 16, 21 to 27, 36 to 40, 42, 46 and 47 and the
-area of runs 11, 16, 21 to 23, 26, 27 and 36 to 40 are the sign-off command's (worst over modes and corners, hold at the fast
-corner); the other rows are the flow's. Runs 42 to 49 are release 2.0's layout runs 1 to 8 of ``gated-layout.rst``, and runs 50 and 51 its runs 10 and 11,
-each with the latest core clock sink of its clock report in func_b.
+``release-1.0.rst``, ``release-1.1.rst``, ``release-1.2.rst`` and ``release-1.3.rst``. The slack of runs 11, 12, 15, 16, 21 to 27, 36 to 40, 42, 46, 47 and 75 and the
+area of runs 11, 16, 21 to 23, 26, 27, 36 to 40 and 75 are the sign-off command's (worst over modes and corners, hold at the fast
+corner); the other rows are the flow's. Runs 42 to 49 are release 2.0's layout runs 1 to 8 of ``gated-layout.rst``, runs 50 and 51 its runs 10 and 11,
+and runs 52 to 77 its runs 12 to 37, each with the latest core clock sink of its clock report in func_b.
 
 RTL freeze
 ----------

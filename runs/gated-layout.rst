@@ -128,6 +128,138 @@ A skew bound of 0.15 ns (run 11), meant to pull the latest tail of the
 balance towards the mean, raised the mean by 0.133 ns and the latest by
 0.173 ns.
 
+Runs 12 to 37
+-------------
+
+The second series looked for the cause in the tree's structure. In run 9
+the core tree is eight cells deep below the multiplexer, one more than in
+release 1.0's tree: the builder gives each of the 459 gates at level 6 a
+buffer of its own at level 7, so that the gates and their buffers fill two
+levels that 727 leaves and their 121 drivers filled in release 1.0, and it
+balances every other branch to that depth. A gate driving one buffer is
+about as fast as a buffer (0.20 ns at the slow corner), so the gates cost
+no time where they stand; their number does. Each run was rebuilt from the
+stage that changed, at 8 threads, and judged by the same clock report.
+
+===  ===============================================  =============  =====  =====
+run  change                                           latest (ns)    mean   skew
+===  ===============================================  =============  =====  =====
+12   run 9 with the inferred gates as leaves of the   3.950 (3.918)  3.684  0.477
+     tree (no buffer below them)
+13   run 9 with the tree evened out by the builder's  3.578 (3.538)  3.433  0.295
+     own repair after it was built
+14   run 9 with a slew aim of 0.12 ns                 3.623 (3.609)  3.412  0.331
+15   run 9 with a slew aim of 0.10 ns                 3.547 (3.538)  3.441  0.206
+16   one gate for each enable, joined before          3.582 (3.551)  3.342  0.386
+     placement: 143 gates for 475
+17   gates regrouped after placement, one for each    3.844 (3.841)  3.641  0.402
+     cluster within 200 um (435 gates)
+18   the same within 350 um (402 gates)               3.518 (3.490)  3.398  0.261
+19   the same within 600 um (394 gates)               3.767 (3.728)  3.641  0.294
+20   run 16 with gates over 600 um split after        3.872 (3.837)  3.514  0.566
+     placement (162 gates)
+21   regrouping as 17 through buffered enables,       3.659 (3.615)  3.531  0.241
+     500 um (398 gates), root inverter inv_8
+22   the same, 800 um (392 gates)                     3.532 (3.490)  3.377  0.353
+23   regrouping by clock and enable alone, 800 um     3.621 (3.587)  3.453  0.281
+     (141 gates)
+24   the same, 500 um (153 gates)                     3.824 (3.806)  3.546  0.531
+25   run 16 with the placed tree's late branches      3.507 (3.479)  3.346  0.780
+     moved to earlier drivers (no bound)
+26   run 9 with the same                              3.582 (3.541)  3.446  0.693
+27   run 25 with each move bounded to a driver        3.539 (3.506)  3.345  0.328
+     0.02 to 0.12 ns earlier
+28   run 27 with the latest ways upsized on the       3.506 (3.473)  3.345  0.294
+     routed, extracted tree
+29   run 28 with cells beside the way made smaller    as run 28
+30   run 28 with at most 24 registers a gate          3.660 (3.642)  3.487  0.362
+     (173 gates)
+31   the same with at most 16 (303 gates)             4.216 (4.186)  3.643  0.734
+32   run 28 with the two gates spread over 1 mm       stopped
+     split into clusters within 500 um
+33   run 28 with a slew aim of 0.10 ns                3.730 (3.711)  3.559  0.301
+34   run 28 with the root's one level-1 inverter      3.619 (3.596)  3.341  0.433
+     split in two
+35   run 28 rebuilt by ``make gated``                 3.506 (3.473)  3.345  0.294
+36   run 35 with the two spread gates split into      stopped
+     clusters within 1,000 um (6 copies)
+37   run 35 with gates grouped through the enable     3.905 (4.012)  3.624  0.509
+     nets' buffers (134 gates)
+===  ===============================================  =============  =====  =====
+
+Run 12 marked the inferred gates as leaves of the tree, so that each drove
+its registers itself. The kit's one gate drives weakly: where an enable's
+registers lay apart, a gate drove 1,562 um of wire at a slew of 1.6 ns, and
+the mean sink came 0.25 ns later. Runs 13 to 15 changed the builder's
+settings on run 9's placement. Evening the built tree out raised its early
+sinks; a slew aim of 0.10 ns gave the smallest skew of all runs (0.206 ns)
+but no earlier latest sink.
+
+Run 16 is the change that stands. Synthesis splits the registers of one
+enable over gates of at most eight, the fanout limit of the gate's output,
+because it builds no tree behind a gate: 475 gates on 134 enable nets.
+The layout now keeps one gate for each group of gates that share their
+clock, enable and test enable nets, just after the scan stage's test
+enable is tied, and the builder gives each a tree of its own. The
+floorplan stage's timing repair, before that step, had buffered 9 of the
+enable nets, so that 143 gates stay.
+The tree came one level shallower: an ungated register is again five
+buffers below the root pair, as in release 1.3, and a gated one two or
+three tree cells below its gate. The mean sink came 0.091 ns earlier than
+in run 9. The latest sinks were those of two MAC array gates, of the bank
+and root write data, whose registers lie up to 1,950 um apart, and one
+branch of ungated registers.
+
+Runs 17 to 24 regrouped the gates after placement instead, by location.
+Runs 17 to 20 keyed an enable by its nets as placed, where the placer's
+repair had buffered the enables and the test enable, so most enables were
+not found whole and these runs tested a partial regrouping. Runs 21 and
+22 followed the enables through buffers but still keyed the test enable by
+its buffered net; runs 23 and 24 keyed an enable by its clock and enable
+alone (135 enables). None came near run 16's mean. A likely cause is that
+the placement, taken from run 9, keeps an enable's registers where the
+split gates had left them; the builder's depth also changed from run to
+run. Runs 30 and 31
+bounded the registers of a joined gate instead; both were later.
+
+Runs 25 to 29 repair the tail. On the placed tree (``flow/clock_tail.tcl``,
+after the tree is built and before timing repair), the latest core sink's
+way is taken from its leaf upwards, and the first change that makes the
+latest sink earlier is kept, round by round: a cell on the way is hung on
+another tree cell that drives the same clock, with the same number of
+inverters from the root, within 250 um, with fewer than eight loads and an
+output earlier than its own driver's; else the cell is made the larger
+size of its kind. Without a bound on how much earlier the new driver may
+be (run 25), leaves moved up to the third level and skew rose to 0.78 ns,
+over the specification's 0.6 ns; bounded to 0.02 to 0.12 ns (run 27), six
+changes took the estimate's latest sink 0.048 ns earlier. After routing the
+latest sinks are not those of the estimate, so the routed stage's repair
+(``flow/clock_tail_routed.tcl``, in the ECO stage on the extracted wires,
+release 2.0's variant only) upsizes the cells on the latest ways: three
+resizes took 0.033 ns off at the clock report (run 28). Making smaller the
+cells beside the way, to lighten their driver (run 29), found no change
+that helped and was dropped.
+
+Runs 32 to 34 were the last tries on run 28's tail, whose latest sinks are
+the two write-data gates' registers. Splitting those two gates by location
+(22 copies) made the estimate on the placed tree 0.29 ns later than run
+28's, and the run was stopped before its clock report; with clusters
+within 1,000 um (6 copies, run 36) the estimate was 0.21 ns later, and
+that run was stopped too. Run 37 grouped the gates through the buffers
+that the floorplan stage's timing repair had put on 9 enable nets, so
+that each of the 134 enable nets kept one gate; the tree came 0.4 ns
+later and the placed-tree repair found no change. A slew aim of 0.10 ns and a second
+level-1 inverter both moved the latest sink later. Run 35 is run 28 built
+from the committed flow, with the same estimates step for step and the
+same clock report.
+
+Run 35 is 0.006 ns over the specification's 3.5 ns in func_b, the longer
+entry, and meets it in func_a (3.473 ns); no release is made. Its late
+tail is thin: 8 core sinks arrive after 3.5 ns and 187 after 3.45 ns, all
+under four gates (the two write-data gates, one 48-register spine gate
+and one more array gate) and in two ungated branches. Over run 9 the latest sink
+came 0.054 ns earlier, the mean 0.088 ns.
+
 Sign-off checks
 ---------------
 
@@ -186,42 +318,76 @@ the 67% that the outline was sized for; a copy of the check with the
 target at 60% failed on the same DEF. The kit's extra rules on run 9's
 GDS are in ``drc-extra.rst``.
 
+Run 35, the layout of the committed flow (commit 04f57bb), was timed by
+the whole run again (``signoff run signoff/boarfish_gated.toml``, 45
+minutes, with the project's own checks running beside it). It passed 30
+of 31 checks and failed the record check alone, as run 9 did: setup
++0.348 ns in func_a, +0.889 ns in func_b and +0.808 ns in shift at the
+slow corner, hold +0.091 ns at the fast corner, power 35.430 mW, goals 11
+of 11, equivalence, rtl (7 of 7), gatesim (24 of 24), mutants, bench,
+DRC, LVS (25 of 25) and IR (0.19%). It has 63,729 placed cells of
+1,103,112 um2, 4,270,527 um of wire and 143 inferred gates, and the
+sign-off's own core clock arrival is 3.067 ns in func_b and 3.038 ns in
+func_a at the slow corner. Its own checks (``make -k gated-checks``):
+
+========================  ==================================================
+check                     result
+========================  ==================================================
+clock report              fails: 3.506 ns func_b over 3.5 (func_a 3.473);
+                          skew 0.294 / 0.222 / 0.184 ns, tx spread 0.003
+switch simulation         pass, 23 runs, shortest root phase 3.475 ns (fast),
+                          4 of 4 frames matched and 1 abandoned in each,
+                          timed with the sign-off's parasitics
+pulse sweep               pass, 7 runs, no miss, longest stop 38.698 ns
+routed equivalence        EQUIVALENT
+scan flush                pass, six chains
+four-state reset          pass
+layer check               pass
+floorplan                 117 of 117: utilization at placement 63.22% in
+                          the frozen outline, at most 67%
+========================  ==================================================
+
+``make views-2.0`` wrote run 35's views in 39 s. The kit's extra rules
+were not run on run 35's GDS.
+
 Before and after
 ----------------
 
 Release 1.3 from its release run (commit 913ceae) and its clock report;
-release 2.0 from run 9's whole sign-off run and clock report. Slack is
+release 2.0 from the whole sign-off runs and clock reports of run 9 and
+of run 35, the current flow. Slack is
 the sign-off's worst in each mode, setup at the slow corner and hold at
 the fast one; insertion, skew and transmit spread are the clock report's
 at the slow, typical and fast corners (func_b, the latest mode, for
 insertion).
 
-===============================  ======================  ======================
-figure                           release 1.3             release 2.0 (run 9)
-===============================  ======================  ======================
-power (mW)                       52.664                  37.456
-clock network (mW)               11.308                  11.864
-sequential (mW)                  30.246                  14.483
-clock gates                      16 (RTL lane gates)     491 (475 inferred)
-registers behind a gate          2,529                   5,618
-placed cells                     69,109                  64,364
-cell area (um2)                  1,134,161               1,118,073
-utilization (sign-off's)         78.2%                   77.7%
-setup, func_a / func_b / shift   +0.359 / +0.747 /       +0.515 / +0.968 /
-                                 +0.442                  +0.823
-hold, func_a / func_b / shift    +0.102 each             +0.090 each
-insertion func_b, slow/typ/fast  3.470 / 2.472 / 1.888   3.560 / 2.530 / 1.923
-insertion func_a, slow           3.449                   3.520
-insertion shift, slow            2.527                   2.632
-core skew, slow/typ/fast         0.285 / 0.191 / 0.144   0.273 / 0.189 / 0.161
-transmit spread, slow/typ/fast   0.006 / 0.005 / 0.006   0.016 / 0.011 / 0.008
-wire length (um)                 4,679,379               4,391,924
-global route overflow (tracks)   10,744 (release 1.0)    13,177
-router violations                0                       0
-IR drop                          0.32%                   0.20%
-DRC, extra rules                 pass, pass              pass, pass
-LVS                              25 of 25                25 of 25
-===============================  ======================  ======================
+===============================  ======================  ======================  ======================
+figure                           release 1.3             release 2.0 (run 9)     release 2.0 (run 35)
+===============================  ======================  ======================  ======================
+power (mW)                       52.664                  37.456                  35.430
+clock network (mW)               11.308                  11.864                  9.841
+sequential (mW)                  30.246                  14.483                  14.484
+clock gates                      16 (RTL lane gates)     491 (475 inferred)      159 (143 inferred)
+registers behind a gate          2,529                   5,618                   5,618
+placed cells                     69,109                  64,364                  63,729
+cell area (um2)                  1,134,161               1,118,073               1,103,112
+utilization (sign-off's)         78.2%                   77.7%                   77.3%
+setup, func_a / func_b / shift   +0.359 / +0.747 /       +0.515 / +0.968 /       +0.348 / +0.889 /
+                                 +0.442                  +0.823                  +0.808
+hold, func_a / func_b / shift    +0.102 each             +0.090 each             +0.091 each
+insertion func_b, slow/typ/fast  3.470 / 2.472 / 1.888   3.560 / 2.530 / 1.923   3.506 / 2.492 / 1.895
+insertion func_a, slow           3.449                   3.520                   3.473
+insertion shift, slow            2.527                   2.632                   2.447
+mean core sink func_b, slow      3.357                   3.433                   3.345
+core skew, slow/typ/fast         0.285 / 0.191 / 0.144   0.273 / 0.189 / 0.161   0.294 / 0.222 / 0.184
+transmit spread, slow/typ/fast   0.006 / 0.005 / 0.006   0.016 / 0.011 / 0.008   0.003 / 0.004 / 0.005
+wire length (um)                 4,679,379               4,391,924               4,270,527
+global route overflow (tracks)   10,744 (release 1.0)    13,177                  10,362
+router violations                0                       0                       0
+IR drop                          0.32%                   0.20%                   0.19%
+DRC, extra rules                 pass, pass              pass, pass              pass, not run
+LVS                              25 of 25                25 of 25                25 of 25
+===============================  ======================  ======================  ======================
 
 The overflow is the global router's count before detailed routing, which
 cleared it in both. Release 1.3's is release 1.0's route, which the ECOs
@@ -230,11 +396,17 @@ kept.
 Open
 ----
 
-* Insertion: 3.560 ns in func_b against the specification's 3.5 ns, so
-  release 2.0 is not released. The builder puts a buffer under every
-  inferred gate and balances the whole core to that depth; it does not
-  take the gate in place of a leaf buffer while balancing the tree as a
-  whole, in either of the ways tried.
+* Insertion: run 35 reads 3.506 ns in func_b, 0.006 ns over the
+  specification's 3.5 ns, so release 2.0 is not released; func_a meets it
+  (3.473 ns). With one gate for each enable the tree is as deep as
+  release 1.3's and the mean sink 0.012 ns earlier, but the spread from
+  the mean to the latest sink is 0.161 ns (release 1.3: 0.113 ns), led by
+  two MAC array gates whose registers lie up to 1,950 um apart. Splitting
+  those gates by location (runs 32 and 36) made the tree later as a
+  whole.
+* The tree builder's result moves by up to 0.1 ns with changes that do
+  not touch the latest branch (runs 17 to 24, 30 to 34, 37), so a single run's
+  gain under that size is not taken as the effect of its change.
 * The release runs have not been made, and the sign-off's record row is
   not written. The kit's extra rules passed on run 9's GDS
-  (``drc-extra.rst``) and ``make views-2.0`` wrote its views in 46 s.
+  (``drc-extra.rst``) and were not run on run 35's.
