@@ -1995,6 +1995,297 @@ module boarfish_tb;
         read_counters();
     endtask
 
+    // horizon entries past the bench's table, each a variant of a loaded one
+    task automatic load_horizon_entries(input int entries);
+        int words;
+        words = 2 * (entries - TABLE_LENGTH);
+        for (int h = 0; h < 4; h++) begin
+            for (int w = 0; w < words; w++)
+                ring_words[w] = horizon_image[2 * TABLE_LENGTH * h + w % (2 * TABLE_LENGTH)]
+                              ^ {10'd0, 18'(w + 1), 18'(2 * w + 3), 18'(4 * w + 5)};
+            config_write(16'h1000 | 16'(512 * h) | 16'(2 * TABLE_LENGTH), words, 1'b1);
+        end
+    endtask
+
+    // rst_n inside a ring frame for a chip further down
+    // From bit 122 on the frame reads as a write of LIMIT_MIN[0..13] for this
+    // chip, so a node that takes it up after the release shows it there.
+    task automatic run_ring_reset_frame();
+        logic [1055:0] stream;
+        logic [31:0]   header;
+        logic [31:0]   inner;
+        int unsigned   count_before;
+        int            first_high;
+        int            high_cycles;
+        start_run(1'b0);
+
+        header = {8'd5, OP_WRITE, 1'b0, 1'b0, 4'd0, 16'h1234};
+        inner = {8'd0, OP_WRITE, 1'b0, 1'b0, 4'd0, LIMIT_MIN};
+        stream = '0;
+        stream[1055:1024] = header;
+        stream[1023:934] = {64'hC3A5_0F96_5A3C_E187, 26'h2B5_71D3};
+        stream[933:902] = inner;
+        for (int j = 0; j < 14; j++)
+            stream[901 - 64 * j -: 64] = 64'(longint'(-1000 * (j + 1)));
+
+        // bit i is driven at the ith falling ring edge and sampled 50 ns later.
+        // rst_n falls 10 ns before bit 100 is sampled and rises 2 us later,
+        // 10 ns before bit 120 is sampled, so the ring domain releases at the
+        // edge that samples bit 121 and bit 122 is the first it could take.
+        ring_sent++;
+        count_before = response_count;
+        first_high = -1;
+        high_cycles = 0;
+        @(negedge ring_clk);
+        fork
+            begin
+                for (int i = 0; i < 1056; i++) begin
+                    ring_frame_in <= 1'b1;
+                    ring_in <= stream[1055 - i];
+                    @(negedge ring_clk);
+                end
+                ring_frame_in <= 1'b0;
+                ring_in <= 1'b0;
+            end
+            begin
+                repeat (100) @(negedge ring_clk);
+                #(ring_half - 10.0);
+                tolerate_cut = 1'b1;
+                rst_n = 1'b0;
+                kill_frames(1'b1);
+                #2000.0;
+                sb_hard_reset();
+                rst_n = 1'b1;
+            end
+            begin
+                repeat (101) @(negedge ring_clk);
+                for (int cycle = 101; cycle < 1056 + 40; cycle++) begin
+                    if (ring_frame_out) begin
+                        if (first_high < 0)
+                            first_high = cycle;
+                        high_cycles++;
+                    end
+                    @(negedge ring_clk);
+                end
+            end
+        join
+        tolerate_cut = 1'b0;
+
+        if (first_high >= 0)
+            fail($sformatf("ring_frame_out high for %0d ring cycles from cycle %0d of the frame cut by rst_n, before ring_frame_in was seen low",
+                           high_cycles, first_high));
+        if (response_count != count_before + 1)
+            fail($sformatf("%0d ring frames left for the frame cut by rst_n, expected its forwarded start alone",
+                           response_count - count_before));
+        else if (response_header != {8'd4, header[23:0]})
+            fail($sformatf("forwarded start of the cut frame has header %08x", response_header));
+        ring_sent = response_count;
+
+        // nothing executed
+        ring_read(LIMIT_MIN, 14, 0);
+        for (int j = 0; j < 14; j++)
+            if (read_words[j] !== {{46{1'b1}}, 18'h20000})
+                fail($sformatf("LIMIT_MIN[%0d] reads %016x after the frame cut by rst_n", j, read_words[j]));
+
+        // the next frames pass and execute
+        ring_words[0] = 64'h0123_4567_89AB_CDEF;
+        ring_words[1] = 64'hFEDC_BA98_7654_3210;
+        ring_frame(8'd2, OP_WRITE, 1'b0, 1'b0, LIMIT_MIN, 2, 0, -1, header);
+        ring_words[0] = 64'd4321;
+        ring_write(LIMIT_MAX, 1, 0);
+        check_read(LIMIT_MAX, 64'd4321, "LIMIT_MAX after the cut frame");
+
+        // a frame that starts in the second ring cycle after the ring domain's
+        // release, with ring_frame_in low in the first, is taken
+        @(negedge ring_clk);
+        tolerate_cut = 1'b1;
+        rst_n = 1'b0;
+        repeat (20) @(negedge ring_clk);
+        sb_hard_reset();
+        ring_words[0] = 64'd2222;
+        fork
+            ring_frame(8'd0, OP_WRITE, 1'b0, 1'b0, LIMIT_MAX + 16'd1, 1, 0, 0, header);
+            begin
+                // bit 0 is driven at the eighth falling edge from here
+                repeat (5) @(negedge ring_clk);
+                #(ring_half - 10.0);
+                rst_n = 1'b1;
+            end
+        join
+        tolerate_cut = 1'b0;
+        check_read(LIMIT_MAX + 16'd1, 64'd2222, "LIMIT_MAX[1] written by a frame in the second cycle after the release");
+    endtask
+
+    // a frame aged behind an update and a short one right after it, whose
+    // table steps come a few core cycles apart
+    task automatic run_table_steps_close();
+        logic [63:0] previous [0:5];
+        start_run(1'b0);
+        load_configuration(1'b0, 1'b1);
+        ring_period(load_ring_period);
+        load_horizon_entries(8);
+        write_one(TABLE_LENGTH_REG, 64'd7, 1'b1);
+        ring_period(RING_PERIOD);
+
+        for (int n = 0; n < 16; n++) begin
+            send_frame(MUST, n);
+            rx_idle(rest_gap);
+        end
+        settle(2 * interval);
+        read_counters();
+        for (int c = 0; c < 6; c++)
+            previous[c] = counter_value[c];
+
+        // A reaches the core about 34 core cycles before X's update ends, so it
+        // ages, and B is at the head when the array goes idle. Gaps of 81 to 99
+        // rx cycles (90 here) give the same counts.
+        send_frame(MUST, 16);
+        rx_idle(interval / 2 - 36);
+        send_frame(MAY, 17);
+        send_words(MUST, 2, 0, 18);
+        rx_idle(interval);
+        send_frame(MUST, 19);
+        rx_idle(rest_gap);
+        settle(2 * interval);
+
+        read_counters();
+        if (counter_value[2] != previous[2] + 1 || counter_value[1] != previous[1] + 1)
+            fail($sformatf("AGED went from %0d to %0d and ABANDONED from %0d to %0d, expected one frame aged and one abandoned",
+                           previous[2], counter_value[2], previous[1], counter_value[1]));
+        if (counter_value[0] + counter_value[1] + counter_value[2] + counter_value[3] != 64'(sequence_count))
+            fail($sformatf("updates, abandoned, aged and lost add to %0d for %0d frames",
+                           counter_value[0] + counter_value[1] + counter_value[2] + counter_value[3], sequence_count));
+        check_read(TABLE_INDEX_REG, 64'((sequence_count - 1) % 8), $sformatf("TABLE_INDEX after %0d frames", sequence_count));
+        check_state("table_steps_close");
+        check_counters_exact("table_steps_close");
+    endtask
+
+    // a core soft reset longer than 256 frames
+    task automatic run_soft_reset_long();
+        logic [63:0] index_before;
+        logic [63:0] lost_before;
+        start_run(1'b0);
+        load_configuration(1'b0, 1'b1);
+        ring_period(load_ring_period);
+        load_horizon_entries(13);
+        write_one(TABLE_LENGTH_REG, 64'd12, 1'b1);
+        ring_period(RING_PERIOD);
+
+        for (int n = 0; n < 3; n++) begin
+            send_frame(MUST, n);
+            rx_idle(rest_gap);
+        end
+        settle(2 * interval);
+        ring_read(TABLE_INDEX_REG, 1, 0);
+        index_before = read_words[0];
+        ring_read(LOST, 1, 0);
+        lost_before = read_words[0];
+
+        // 290 frames, T + 4 core cycles apart, while the core is held
+        ring_words[0] = 64'd1;
+        ring_write(CONTROL, 1, 0);
+        sb_core_reset();
+        kill_frames(1'b1);
+        for (int n = 0; n < 290; n++) begin
+            send_frame(DEAD, 100 + n);
+            rx_idle((interval + 4) / 2 - 19);
+        end
+        ring_words[0] = '0;
+        ring_write(CONTROL, 1, 0);
+        repeat (2) @(negedge ring_clk);
+
+        send_frame(MUST, 400);
+        rx_idle(rest_gap);
+        settle(2 * interval);
+        ring_read(LOST, 1, 0);
+        if (read_words[0] != lost_before + 64'd290)
+            fail($sformatf("LOST %0d after 290 frames in a core soft reset, expected %0d", read_words[0], lost_before + 64'd290));
+        check_read(TABLE_INDEX_REG, (index_before + 64'd291) % 64'd13, "TABLE_INDEX after a long core soft reset");
+        check_state("soft_reset_long");
+        check_counters_exact("soft_reset_long");
+    endtask
+
+    // The assertion that the core datapath reset changes only on a core clock
+    // edge stands in the reset control unit, which this test drives through
+    // soft resets at varied phases of the ring clock.
+    real         ring_core_phase = 0.0;
+
+    // every tx_clk edge is a core clock rise
+    always @(posedge ring_clk) ring_core_phase = $realtime - tx_last_edge;
+
+    // one core soft reset with an update running and frames arriving while it is held
+    task automatic soft_reset_flow(input real offset, input int index);
+        real landing;
+        fork
+            control_pulse(2'b01);
+            begin
+                // the CONTROL word's last bit is sampled 8 + 32 + 63 ring cycles on
+                landing = $realtime + (8.0 + 32.0 + 63.0) * 2.0 * ring_half;
+                #(landing + offset - 18.0 * 2.0 * rx_high - $realtime);
+                send_frame(MAY, index);
+                for (int n = 1; n <= 4; n++) begin
+                    rx_idle(rest_gap);
+                    send_frame(MAY, index + n);
+                end
+            end
+        join
+        for (int n = 5; n <= 6; n++) begin
+            rx_idle(rest_gap);
+            send_frame(MUST, index + n);
+        end
+        rx_idle(rest_gap);
+        settle(2 * interval);
+    endtask
+
+    // The frame against each reset ends 55 to 175 core cycles before the reset
+    // lands, after its trailer and before its update commits, so the update is
+    // cut and counted nowhere and its step stands.
+    task automatic run_soft_reset_timing();
+        real         offsets [0:7] = '{-30.0, -150.0, -60.0, -120.0, -45.0, -135.0, -90.0, -75.0};
+        int          pulses = 8;
+        real         phase_low;
+        real         phase_high;
+        logic [63:0] previous [0:5];
+        start_run(1'b0);
+        load_configuration(1'b1, 1'b1);
+        write_one(GAIN_SWAP, 64'd1, 1'b1);
+        check_read(STATUS, 64'd1, "STATUS after a swap at rest");
+        send_frame(MUST, 0);
+        rx_idle(rest_gap);
+        settle(2 * interval);
+        read_counters();
+        for (int c = 0; c < 6; c++)
+            previous[c] = counter_value[c];
+        phase_low = 1.0e9;
+        phase_high = -1.0;
+
+        // The ring period is close to 13 core periods, so the ring clock is
+        // moved by about 0.9 ns before each reset to vary the phase.
+        foreach (offsets[p]) begin
+            ring_period(RING_PERIOD + 0.45);
+            ring_period(RING_PERIOD);
+            @(posedge ring_clk);
+            $display("soft reset %0d: ring edges %0.3f ns after a core clock rise", p, ring_core_phase);
+            if (ring_core_phase < phase_low)
+                phase_low = ring_core_phase;
+            if (ring_core_phase > phase_high)
+                phase_high = ring_core_phase;
+            soft_reset_flow(offsets[p] * core_period, 100 + 10 * p);
+        end
+        if (phase_high - phase_low < 0.5 * core_period)
+            fail($sformatf("ring edges only from %0.3f to %0.3f ns after a core clock rise", phase_low, phase_high));
+
+        // the four frames behind each cut update are lost
+        read_counters();
+        if (counter_value[3] != previous[3] + 64'(4 * pulses))
+            fail($sformatf("LOST %0d after %0d soft resets, expected %0d", counter_value[3], pulses,
+                           previous[3] + 64'(4 * pulses)));
+        check_read(TABLE_INDEX_REG, 64'((sequence_count - 1) % TABLE_LENGTH), "TABLE_INDEX after the soft resets");
+        check_read(STATUS, 64'd1, "STATUS after the soft resets");
+        check_state("soft_reset_timing");
+        check_counters_exact("soft_reset_timing");
+    endtask
+
     // the limit grows with a slower loading ring clock, which stretches every
     // table load and readback
     task automatic watchdog();
@@ -2048,6 +2339,10 @@ module boarfish_tb;
             "powerup": run_powerup();
             "deframer_reset": run_deframer_reset();
             "table_index": run_table_index();
+            "ring_reset_frame": run_ring_reset_frame();
+            "table_steps_close": run_table_steps_close();
+            "soft_reset_long": run_soft_reset_long();
+            "soft_reset_timing": run_soft_reset_timing();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
 
