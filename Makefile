@@ -184,8 +184,9 @@ eco-switch-sweep:
 	  SWEEP_SDC=$(ECO_SRC)/constraints/func_a.sdc
 
 # every check of the sign-off command on the rebuilt chip and the own
-# checks, then the switch ECO of release 1.1, the power ECO of release 1.2
-# and the clock ECO of release 1.3 with their own checks, each run even if
+# checks, then the switch ECO of release 1.1, the power ECO of release 1.2,
+# the clock ECO of release 1.3 and the repair ECO of release 1.4 with their
+# own checks, each run even if
 # one before it fails; the ECOs' own sign-off configurations are run after
 # this
 signoff: layout
@@ -198,6 +199,8 @@ signoff: layout
 	$(MAKE) -k power-checks || status=1; \
 	$(MAKE) clock-eco || status=1; \
 	$(MAKE) -k clock-checks || status=1; \
+	$(MAKE) repair-eco || status=1; \
+	$(MAKE) -k repair-checks || status=1; \
 	$(MAKE) gated || status=1; \
 	signoff run signoff/boarfish_gated.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k gated-checks || status=1; \
@@ -233,6 +236,38 @@ eco-synth: $(ECO_SYNTH)
 
 switch-eco: layout $(ECO_SYNTH)
 	$(MAKE) -f flow/flow.mk FLOW_THREADS=8 switch-eco
+
+# functional ECO of release 1.4 on release 1.3's routed layout
+# The repairs of the ring strobe after rst_n, the table index and the core
+# soft reset are a second patch on release 1.1's sources, in a copy of
+# their own.
+REPAIR_PATCH = eco/reset_repairs.patch
+REPAIR_SRC = build/repair/src
+REPAIR_SYNTH = build/repair/synth/boarfish.v
+
+build/repair/inputs.sha256: FORCE
+	$(call update_stamp,$(RTL_FILES) $(SDC_FILES) $(sort $(wildcard tb/*)) $(ECO_PATCH) $(REPAIR_PATCH))
+
+$(REPAIR_SRC)/patched: build/repair/inputs.sha256
+	rm -rf $(REPAIR_SRC)
+	mkdir -p $(REPAIR_SRC)
+	cp -r rtl constraints tb $(REPAIR_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(REPAIR_SRC) < $(ECO_PATCH)
+	patch -p1 --no-backup-if-mismatch -d $(REPAIR_SRC) < $(REPAIR_PATCH)
+	touch $@
+
+repair-sources: $(REPAIR_SRC)/patched
+
+build/repair/synth_inputs.sha256: $(REPAIR_SRC)/patched FORCE
+	$(call update_stamp,$(REPAIR_SRC)/rtl/*.v $(REPAIR_SRC)/constraints/* tools/synth.tcl)
+
+$(REPAIR_SYNTH): build/repair/synth_inputs.sha256
+	SYNTH_RTL_DIR=$(REPAIR_SRC)/rtl SYNTH_CONSTRAINTS_DIR=$(REPAIR_SRC)/constraints $(synth_command) $(dir $(REPAIR_SYNTH))
+
+repair-synth: $(REPAIR_SYNTH)
+
+repair-eco: clock-eco $(REPAIR_SYNTH)
+	$(MAKE) -f flow/flow.mk FLOW_THREADS=8 repair-eco
 
 # power recovery of release 1.2 on release 1.1's routed layout
 power-eco: switch-eco
@@ -311,6 +346,40 @@ clock-switch-sweep:
 clock-equiv-route: $(ECO_SYNTH)
 	$(MAKE) equiv-route ROUTED_ODB=$(CLOCK_ECO_ODB) EQUIV_ROUTE_DIR=$(realpath build)/clock_eco/equiv \
 	  RTL_FILES="$(ECO_RTL)" EQUIV_STAGES=$(dir $(ECO_SYNTH))stages
+
+# the own checks of release 1.4 on the repair ECO's routed database
+REPAIR_ECO_ODB = build/flow/results/ihp-sg13g2/boarfish/repair_eco/6_final.odb
+REPAIR_ECO_DEF = build/flow/results/ihp-sg13g2/boarfish/repair_eco/6_final.def
+REPAIR_RTL = $(REPAIR_SRC)/rtl/*.v
+repair-checks: repair-layer-check repair-clock-report repair-scan-flush repair-reset-x repair-switch-sim \
+  repair-switch-sweep repair-equiv-route
+
+repair-layer-check:
+	$(MAKE) -f flow/flow.mk layer-check LAYER_DEF=$(CURDIR)/$(REPAIR_ECO_DEF)
+
+repair-clock-report:
+	$(MAKE) -f flow/flow.mk clock-report CLOCK_ODB=$(CURDIR)/$(REPAIR_ECO_ODB) \
+	  CLOCK_CONSTRAINTS=$(CURDIR)/$(REPAIR_SRC)/constraints CLOCK_WORK=$(CURDIR)/build/repair_eco/clocks \
+	  CLOCK_TARGET=3.45
+
+repair-scan-flush:
+	$(MAKE) scan-flush ROUTED_ODB=$(REPAIR_ECO_ODB) SCAN_DIR=$(CURDIR)/build/repair_eco/scan
+
+repair-reset-x:
+	$(MAKE) reset-x FINAL_ODB=$(REPAIR_ECO_ODB) RESET_X_DIR=build/repair_eco/reset SIM_RTL_FILES="$(REPAIR_RTL)"
+
+repair-switch-sim:
+	$(MAKE) switch-sim FINAL_ODB=$(REPAIR_ECO_ODB) SWITCH_DIR=build/repair_eco/switchsim SIM_RTL_FILES="$(REPAIR_RTL)" \
+	  SWITCH_ARGS="$(ECO_SWITCH_BOUNDS)" SWITCH_CHECK_ARGS="$(ECO_SWITCH_CHECK)"
+
+repair-switch-sweep:
+	$(MAKE) switch-sweep SWEEP_ODB=$(REPAIR_ECO_ODB) SWEEP_DIR=build/repair_eco/sweep SWEEP_RTL_FILES="$(REPAIR_RTL)" \
+	  SWEEP_SDC=$(REPAIR_SRC)/constraints/func_a.sdc
+
+# the routed netlist against release 1.4's RTL, scan held off
+repair-equiv-route: $(REPAIR_SYNTH)
+	$(MAKE) equiv-route ROUTED_ODB=$(REPAIR_ECO_ODB) EQUIV_ROUTE_DIR=$(realpath build)/repair_eco/equiv \
+	  RTL_FILES="$(REPAIR_RTL)" EQUIV_STAGES=$(dir $(REPAIR_SYNTH))stages
 
 # release 2.0: release 1.1's function with clock gates inferred at
 # synthesis, on a layout of its own in the frozen outline

@@ -351,6 +351,72 @@ $(CLOCK_ECO_GDS): $(CLOCK_ECO_RESULTS)/6_final.gds $(FLOW_WORK)/stamps/gds.sha25
 	  $< $@ > $(CLOCK_ECO_WORK)/finish_gds.log 2>&1 \
 	  || { tail -20 $(CLOCK_ECO_WORK)/finish_gds.log; rm -f $@; exit 1; }
 
+# functional ECO of release 1.4 on release 1.3's routed design
+# The patched RTL's netlist gives the registers and kit cells whose inputs
+# change, with the synthesized logic of their input cones. The old cones
+# go where nothing else uses them, the new logic is legalized around the
+# places of the cells that it connects to, every other cell stays, and only
+# the nets whose pins changed are routed again. Added registers hang on the
+# nearest leaf of their clock with room for one more sink, and every other
+# input of the new logic on the nearest net that repeats its driver.
+REPAIR_ECO_VARIANT = repair_eco
+REPAIR_ECO_RESULTS = $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(REPAIR_ECO_VARIANT)
+REPAIR_ECO_WORK = $(FLOW_WORK)/$(REPAIR_ECO_VARIANT)
+REPAIR_SYNTH ?= $(PROJECT_ROOT)/build/repair/synth/boarfish.v
+REPAIR_ECO_GDS = $(REPAIR_ECO_RESULTS)/6_final_fill.gds
+REPAIR_LEAF_FANOUT ?= 8
+REPAIR_DENSITY ?= 0.8
+REPAIR_LEAF_SPAN ?= 60
+REPAIR_CONSTRAINTS ?= $(PROJECT_ROOT)/build/repair/src/constraints
+REPAIR_TARGETS = 'u_controller.u_update_engine.u_table_index.*' \
+  'u_controller.u_ring_node.frame_chain[[]0]*' 'u_controller.u_ring_node.frame_armed*' \
+  'u_controller.u_reset_control.u_soft_core.*' 'u_controller.u_reset_control.u_core_datapath.*' \
+  'u_controller.u_deframer.sequence_epoch*'
+repair_eco_inputs = repair_eco.tcl repair_patch.py eco.tcl route_layers.tcl
+repair_eco_settings = $(REPAIR_LEAF_FANOUT) $(REPAIR_DENSITY) $(REPAIR_LEAF_SPAN) $(REPAIR_TARGETS) $(ECO_SETUP_MARGIN)
+repair-eco: $(REPAIR_ECO_GDS) $(REPAIR_ECO_RESULTS)/6_final.def
+
+$(REPAIR_ECO_WORK)/patch.tcl: $(REPAIR_SYNTH) $(CLOCK_ECO_RESULTS)/6_final.def $(PROJECT_ROOT)/flow/repair_patch.py
+	mkdir -p $(@D)
+	python3 $(PROJECT_ROOT)/flow/repair_patch.py --netlist $(REPAIR_SYNTH) --def $(CLOCK_ECO_RESULTS)/6_final.def \
+	  $(foreach target,$(REPAIR_TARGETS),--target $(target)) --output $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(REPAIR_ECO_RESULTS)/5_route.odb: $(CLOCK_ECO_RESULTS)/6_final.odb $(REPAIR_ECO_WORK)/patch.tcl $(FLOW_WORK)/stamps/repair_eco.sha256
+	mkdir -p $(REPAIR_ECO_RESULTS) $(REPAIR_ECO_WORK)
+	rm -f $(REPAIR_ECO_RESULTS)/5_* $(REPAIR_ECO_RESULTS)/6_*
+	ODB_FILE=$(CLOCK_ECO_RESULTS)/5_route.odb PATCH_FILE=$(REPAIR_ECO_WORK)/patch.tcl ECO_FILE=$(REPAIR_ECO_WORK)/repair_eco.odb \
+	  REPAIR_LEAF_FANOUT=$(REPAIR_LEAF_FANOUT) REPAIR_DENSITY=$(REPAIR_DENSITY) REPAIR_LEAF_SPAN=$(REPAIR_LEAF_SPAN) PROJECT_ROOT=$(PROJECT_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) FILL_CELLS="$(FILL_CELLS)" \
+	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  DRC_FILE=$(REPAIR_ECO_WORK)/route_drc.rpt \
+	  $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/flow/repair_eco.tcl \
+	  > $(REPAIR_ECO_WORK)/repair_eco.log 2>&1 || { tail -30 $(REPAIR_ECO_WORK)/repair_eco.log; exit 1; }
+	ODB_FILE=$(REPAIR_ECO_WORK)/repair_eco.odb ECO_FILE=$(REPAIR_ECO_WORK)/repair_eco_timed.odb \
+	  ECO_MODES="$(TIMING_MODES)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) CONSTRAINTS_DIR=$(REPAIR_CONSTRAINTS) \
+	  PROJECT_ROOT=$(PROJECT_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) FILL_CELLS="$(FILL_CELLS)" \
+	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  SPEF_FILE=$(REPAIR_ECO_WORK)/repair_eco.spef DRC_FILE=$(REPAIR_ECO_WORK)/repair_drc.rpt \
+	  $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/flow/eco.tcl \
+	  > $(REPAIR_ECO_WORK)/repair_timing.log 2>&1 || { tail -30 $(REPAIR_ECO_WORK)/repair_timing.log; exit 1; }
+	cp $(CLOCK_ECO_RESULTS)/5_route.sdc $(REPAIR_ECO_RESULTS)/5_route.sdc
+	cp $(REPAIR_ECO_WORK)/repair_eco_timed.odb $@
+
+$(REPAIR_ECO_RESULTS)/6_final.odb: $(REPAIR_ECO_RESULTS)/5_route.odb
+	$(FLOW_MAKE) FLOW_VARIANT=$(REPAIR_ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(REPAIR_ECO_RESULTS)/6_final.def: $(REPAIR_ECO_RESULTS)/6_final.odb
+	test -f $@ -a $@ -nt $< || ODB_FILE=$< DEF_FILE=$@ $(LAYOUT_TOOL) -exit $(PROJECT_ROOT)/flow/write_def.tcl
+
+$(REPAIR_ECO_RESULTS)/6_final.gds: $(REPAIR_ECO_RESULTS)/6_final.odb $(REPAIR_ECO_RESULTS)/6_final.def
+	$(FLOW_MAKE) FLOW_VARIANT=$(REPAIR_ECO_VARIANT) do-gds
+
+$(REPAIR_ECO_GDS): $(REPAIR_ECO_RESULTS)/6_final.gds $(FLOW_WORK)/stamps/gds.sha256
+	$(or $(PYTHON_EXE),python3) $(PROJECT_ROOT)/flow/finish_gds.py --threads $(FLOW_THREADS) \
+	  $< $@ > $(REPAIR_ECO_WORK)/finish_gds.log 2>&1 \
+	  || { tail -20 $(REPAIR_ECO_WORK)/finish_gds.log; rm -f $@; exit 1; }
+
 # typical corner, for measurements and views only
 TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
