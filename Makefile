@@ -76,13 +76,18 @@ switch-sim:
 layout: build/synth/boarfish.v
 	$(MAKE) -f flow/flow.mk FLOW_THREADS=8 final gds
 
-# hand-off views of release 1.3, from the clock ECO's routed database, of
-# release 1.2 from the power ECO's, of release 1.1 from the switch ECO's
-# and of release 1.0 from the frozen layout
+# hand-off views of release 1.4, from the repair ECO's routed database, of
+# release 1.3 from the clock ECO's, of release 1.2 from the power ECO's, of
+# release 1.1 from the switch ECO's and of release 1.0 from the frozen
+# layout
 ECO_ODB = build/flow/results/ihp-sg13g2/boarfish/switch_eco/6_final.odb
 POWER_ODB = build/flow/results/ihp-sg13g2/boarfish/power_eco/6_final.odb
 CLOCK_ECO_ODB = build/flow/results/ihp-sg13g2/boarfish/clock_eco/6_final.odb
-views: clock-eco
+views: repair-eco
+	$(MAKE) -f flow/flow.mk views VIEWS_ODB=$(CURDIR)/build/flow/results/ihp-sg13g2/boarfish/repair_eco/6_final.odb \
+	  VIEWS_CONSTRAINTS=$(CURDIR)/$(REPAIR_SRC)/constraints VIEWS_DIR=$(CURDIR)/build/repair_eco/views
+
+views-1.3: clock-eco
 	$(MAKE) -f flow/flow.mk views VIEWS_ODB=$(CURDIR)/$(CLOCK_ECO_ODB) \
 	  VIEWS_CONSTRAINTS=$(CURDIR)/$(ECO_SRC)/constraints VIEWS_DIR=$(CURDIR)/build/clock_eco/views
 

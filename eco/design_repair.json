@@ -78,18 +78,14 @@
       "+test=mode_b",
       "+test=mismatch",
       "+test=frame_errors",
-      "+test=resets_midtraffic",
+      "+test=resets_midtraffic+soft_reset_timing",
       "+test=resets_minimum",
       "+test=ring_traffic",
       "+test=limits",
       "+test=switch",
-      "+test=powerup",
-      "+test=deframer_reset",
-      "+test=table_index",
-      "+test=ring_reset_frame",
-      "+test=table_steps_close",
-      "+test=soft_reset_long",
-      "+test=soft_reset_timing"
+      "+test=powerup+ring_reset_frame",
+      "+test=deframer_reset+soft_reset_long",
+      "+test=table_index+table_steps_close"
     ]
   },
   "spec": "doc/spec.rst",

@@ -89,6 +89,9 @@ module boarfish_tb;
     int    index_values [0:2] = '{3, 7, 255};
 
     string test_name;
+
+
+    int          test_start;
     int    errors = 0;
     bit    judging = 1'b0;
 
@@ -2288,6 +2291,28 @@ module boarfish_tb;
 
     // the limit grows with a slower loading ring clock, which stretches every
     // table load and readback
+    task automatic run_test(input string name);
+        case (name)
+            "workload": run_workload(1'b0);
+            "mode_b": run_workload(1'b1);
+            "mismatch": run_mismatch();
+            "frame_errors": run_frame_errors();
+            "resets_midtraffic": run_resets_midtraffic();
+            "resets_minimum": run_resets_minimum();
+            "ring_traffic": run_ring_traffic();
+            "limits": run_limits();
+            "switch": run_switch();
+            "powerup": run_powerup();
+            "deframer_reset": run_deframer_reset();
+            "table_index": run_table_index();
+            "ring_reset_frame": run_ring_reset_frame();
+            "table_steps_close": run_table_steps_close();
+            "soft_reset_long": run_soft_reset_long();
+            "soft_reset_timing": run_soft_reset_timing();
+            default: fail($sformatf("unknown test %s", name));
+        endcase
+    endtask
+
     task automatic watchdog();
         real limit = 8_000_000.0;
         if (load_ring_period > 20.0)
@@ -2326,25 +2351,16 @@ module boarfish_tb;
                 sb_horizon_known[h][w] = 1'b0;
         $display("run %s", test_name);
 
-        case (test_name)
-            "workload": run_workload(1'b0);
-            "mode_b": run_workload(1'b1);
-            "mismatch": run_mismatch();
-            "frame_errors": run_frame_errors();
-            "resets_midtraffic": run_resets_midtraffic();
-            "resets_minimum": run_resets_minimum();
-            "ring_traffic": run_ring_traffic();
-            "limits": run_limits();
-            "switch": run_switch();
-            "powerup": run_powerup();
-            "deframer_reset": run_deframer_reset();
-            "table_index": run_table_index();
-            "ring_reset_frame": run_ring_reset_frame();
-            "table_steps_close": run_table_steps_close();
-            "soft_reset_long": run_soft_reset_long();
-            "soft_reset_timing": run_soft_reset_timing();
-            default: fail($sformatf("unknown test %s", test_name));
-        endcase
+        // A run may name several tests joined by '+', which run one after
+        // the other, each from its own chip reset, so that the bench keeps
+        // to twelve runs.
+        test_start = 0;
+        for (int c = 0; c <= test_name.len(); c++) begin
+            if (c == test_name.len() || test_name[c] == "+") begin
+                run_test(test_name.substr(test_start, c - 1));
+                test_start = c + 1;
+            end
+        end
 
         $display("%0d drive frames checked, %0d frames seen, %0d cut, %0d unmatched in reset windows, %0.1f us",
                  drive_count, frame_count, cut_frames, stray_frames, $realtime / 1000.0);
