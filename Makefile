@@ -373,13 +373,15 @@ repair-scan-flush:
 repair-reset-x:
 	$(MAKE) reset-x FINAL_ODB=$(REPAIR_ECO_ODB) RESET_X_DIR=build/repair_eco/reset SIM_RTL_FILES="$(REPAIR_RTL)"
 
+# The switch simulation and sweep time the routed netlist on the sign-off's
+# parasitics, as release 2.0's do.
 repair-switch-sim:
 	$(MAKE) switch-sim FINAL_ODB=$(REPAIR_ECO_ODB) SWITCH_DIR=build/repair_eco/switchsim SIM_RTL_FILES="$(REPAIR_RTL)" \
-	  SWITCH_ARGS="$(ECO_SWITCH_BOUNDS)" SWITCH_CHECK_ARGS="$(ECO_SWITCH_CHECK)"
+	  SWITCH_ARGS="$(ECO_SWITCH_BOUNDS)" SWITCH_CHECK_ARGS="$(ECO_SWITCH_CHECK)" SWITCH_PARASITICS=signoff
 
 repair-switch-sweep:
 	$(MAKE) switch-sweep SWEEP_ODB=$(REPAIR_ECO_ODB) SWEEP_DIR=build/repair_eco/sweep SWEEP_RTL_FILES="$(REPAIR_RTL)" \
-	  SWEEP_SDC=$(REPAIR_SRC)/constraints/func_a.sdc
+	  SWEEP_SDC=$(REPAIR_SRC)/constraints/func_a.sdc SWEEP_PARASITICS=signoff
 
 # the routed netlist against release 1.4's RTL, scan held off
 repair-equiv-route: $(REPAIR_SYNTH)
