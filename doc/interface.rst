@@ -234,9 +234,10 @@ the inactive set and then swapped in.
 Table index
 ~~~~~~~~~~~
 
-A read of ``TABLE_INDEX`` returns ``tab_index``. A write of v sets
-``tab_index = v`` and clears ``have_prev``, so the next frame to reach the
-core uses entry v mod L and counts nothing as lost. ``tab_index``,
+A read of ``TABLE_INDEX`` returns ``tab_index``. A write of v lands one core
+cycle after the access, sets ``tab_index = v`` and clears ``have_prev``, so
+the next frame to reach the core uses entry v mod L and counts nothing as
+lost. ``tab_index``,
 ``last_seq`` and ``have_prev`` are cleared by ``rst_n`` only and kept through a
 core soft reset. A new ``TABLE_LENGTH`` applies from the next frame's step. The rule itself is in the Specification,
 section Measurement frames.

@@ -571,8 +571,28 @@ lost, fails its check or ages never shifts the table for the frames after it.
 ``rst_n`` alone clears ``tab_index``, ``last_seq`` and ``have_prev``. The
 core soft reset keeps them, so frames missed during that reset are counted as
 lost and the index stays in step with the board. A write of v to
-``TABLE_INDEX`` sets ``tab_index = v`` and ``have_prev = 0``, so the next frame
-uses entry v mod L.
+``TABLE_INDEX`` takes effect one core cycle after the register access. It sets
+``tab_index = v`` and ``have_prev = 0``, so the next frame uses entry v mod L.
+
+The modulo is a restoring division of 11 cycles. Steps may come closer than
+that (an aged frame and a short frame behind it came 7 cycles apart), so a
+step that arrives while a division runs is kept, and the deltas kept are
+added to the index in one more division that starts in the cycle after the
+running one ends. A write drops the deltas kept before it. An updated frame
+reads the index once no division is running or kept.
+
+The sequence number counts frames at the pins in 8 bits, so the rule holds
+while two frames that reach the core are fewer than 256 apart at the pins.
+While frames reach the core, the age rule and the buffer's room keep them far
+closer. While none does (a soft reset, a held deframer, a board that sends
+nothing), the core follows the deframer's count in blocks of 64: the count's
+top two bits cross to the core in Gray code through two-stage synchronizers.
+When the buffer is empty and that count has reached the second block after
+the one that holds ``last_seq``, no frame up to the end of the previous block
+can still reach the core. Those frames are counted as lost: ``LOST`` grows by
+their number, ``tab_index`` steps by it and ``last_seq`` becomes the last of
+them. The next frame to reach the core is then less than 256 frames ahead,
+so every frame at the pins is counted however long the gap.
 
 The board must send frames no faster than one every T core cycles. Frames
 sent faster wait, and are then aged or dropped for lack of room, and counted.
@@ -618,10 +638,17 @@ deframer soft reset CONTROL bit 1, level    deframer, the elastic buffer     1 u
 
 ``rst_n`` reaches the core, rx and ring domains through one reset synchronizer
 each, which asserts asynchronously and releases after two edges of its own
-clock. The soft resets are ring-domain register bits and reach their domains
-through synchronizers of the same kind. In test mode every reset synchronizer
-passes its raw input, and the core soft reset is masked while ``test_mode`` is
-1, so shifting the ring registers cannot reset the core. Every control register (state machines, valid bits,
+clock. The soft resets are ring-domain register bits. The core soft reset bit
+enters the core through a two-stage synchronizer, whose output clears the
+core datapath reset synchronizer on a core clock edge. The core datapath
+reset therefore asserts and releases on core clock edges, and ``rst_n`` alone
+clears it asynchronously. Registers that the core soft reset keeps (the table
+index state, the gain set and a pending swap, the counters) load from
+registers that it clears, so they see the clear only at a core edge and never
+inside their setup and hold window. The deframer soft reset reaches the
+deframer as a synchronous hold through the buffer handshake. In test mode
+every reset synchronizer passes ``rst_n`` directly, so shifting the ring
+registers cannot reset the core. Every control register (state machines, valid bits,
 pointers, synchronizer stages and the ring's forwarding strobe) is cleared
 asynchronously by its domain's reset, and data-only registers are qualified by
 a cleared valid bit.
@@ -666,8 +693,9 @@ out of reset.
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-Every reset is asserted asynchronously, so its length is set by what must
-happen while it is held: clocks that must start, and synchronizers that must
+``rst_n`` is asserted asynchronously and the soft resets after their
+synchronizers, so the length of each is set by what must happen while it is
+held: clocks that must start, and synchronizers that must
 see their own clock edges. Each synchronizer chain is given two edges of its
 own clock plus one period for the phase at which the reset arrives.
 
@@ -692,7 +720,8 @@ least 2 us, which covers that more than six times over. If the forwarding strobe
 of cleared, it would need 32 more ``ring_clk`` cycles (3.2 us).
 
 For a soft reset, the request passes one ring register (one ``ring_clk``
-period), crosses into the core (three core periods), and the core side's hold
+period), crosses into the core (three core periods, and one more before the
+core datapath reset asserts), and the core side's hold
 must reach the rx side (three ``rx_clk`` periods), about 180 ns in mode B. A soft-reset bit must stay set for at least 1 us. Setting and
 clearing it takes two ring frames, at least 104 ``ring_clk`` cycles (10.4 us)
 apart, so in practice it is always longer.
