@@ -12,6 +12,12 @@ set block [ord::get_db_block]
 set leaf_fanout $::env(REPAIR_LEAF_FANOUT)
 set full_nets 0
 
+# names as the database holds them, with bus brackets escaped as DEF writes
+# them, so that the timer and the extraction of the written DEF agree
+proc escaped {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 proc is_register {inst} {
   regexp {^sg13g2_(s?df|dl)} [[$inst getMaster] getName]
 }
@@ -158,7 +164,7 @@ foreach entry $patch_cells {
   if {$master eq "NULL" || [$block findInst $name] ne "NULL"} {
     error "repair eco: cannot add $name ($master_name)"
   }
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master [escaped $name]]
   lappend added $inst
   dict set added_names $inst $name
   dict set kinds $name $kind
