@@ -50,6 +50,23 @@ boarfish-power_eco,setup_slack_ns,0.358213
 boarfish-power_eco,synth_cells,56008
 boarfish-power_eco,timed_endpoints,66913
 boarfish-power_eco,wire_length_um,4.67929e+06
+boarfish-repair_eco,bench_latency_cycles,235
+boarfish-repair_eco,bench_update_cycles,252
+boarfish-repair_eco,cell_area_um2,1.13984e+06
+boarfish-repair_eco,core_area_um2,3.41677e+06
+boarfish-repair_eco,die_area_um2,6.68222e+06
+boarfish-repair_eco,drive_latency_over_interval,-17
+boarfish-repair_eco,excepted_endpoints,2014
+boarfish-repair_eco,exceptions,45
+boarfish-repair_eco,hold_slack_ns,0.091961
+boarfish-repair_eco,max_delays_ns,75.902
+boarfish-repair_eco,multicycles,3
+boarfish-repair_eco,period_ns,7.692
+boarfish-repair_eco,power_mw,53.2092
+boarfish-repair_eco,setup_slack_ns,0.374659
+boarfish-repair_eco,synth_cells,56166
+boarfish-repair_eco,timed_endpoints,67188
+boarfish-repair_eco,wire_length_um,4.70166e+06
 boarfish-switch_eco,bench_latency_cycles,235
 boarfish-switch_eco,bench_update_cycles,252
 boarfish-switch_eco,cell_area_um2,1.14368e+06
