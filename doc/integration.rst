@@ -184,7 +184,8 @@ step board                                           chip
 3    release ``rst_n``                               each domain releases after two edges of its own
                                                      clock, and ``tx_clk`` starts
 4    keep ``ring_frame_in`` low until three          the ring node forwards and executes frames from
-     ``ring_clk`` cycles after the release           the first cycle in which it has seen it low
+     ``ring_clk`` cycles after the release           the first cycle in which it has seen it low; a
+                                                     frame still arriving is dropped (release 1.4)
 5    load coefficients, horizon tables and limits
      over the ring
 6    send measurement frames, after at least one     a frame is accepted once the elastic buffer has
@@ -297,14 +298,16 @@ been generated.
 Hand-off views
 --------------
 
-``make views`` writes every view of release 1.3 from the clock ECO's
-routed database into ``build/clock_eco/views``, and builds the layouts
-first when they are not current. ``make views-1.2`` writes release 1.2's
-into ``build/power_eco/views``, ``make views-1.1`` release 1.1's into
+``make views`` writes every view of release 1.4 from the repair ECO's
+routed database into ``build/repair_eco/views``, and builds the layouts
+first when they are not current. ``make views-1.3`` writes release 1.3's
+into ``build/clock_eco/views``, ``make views-1.2`` release 1.2's into
+``build/power_eco/views``, ``make views-1.1`` release 1.1's into
 ``build/eco/views`` and ``make views-1.0`` release 1.0's into
 ``build/flow/views``. The cell counts below are release 1.0's; releases
 1.2 and 1.3 have release 1.1's cells, some of them smaller, and in release
-1.3 two tree buffers are inverters.
+1.3 two tree buffers are inverters. Release 1.4 adds 697 cells to release
+1.3's and removes 339.
 ``VIEWS_ODB`` and ``VIEWS_CONSTRAINTS`` name another routed database and the
 constraints it was signed off with.
 
@@ -362,8 +365,8 @@ Open items
 * The reference's falling edge starts the core clock, and the pad's falling
   delay grows with the board's edge. At the slowest edge allowed (0.8 ns)
   and the slow corner, with the sign-off's parasitics, the latest core sink
-  arrives 3.470 ns after the pad in release 1.3 (func_b; 3.449 ns in
-  func_a), under the specification's 3.5 ns but 0.020 ns over the
+  arrives 3.470 ns after the pad in releases 1.3 and 1.4 (func_b; 3.449 ns
+  in func_a), under the specification's 3.5 ns but 0.020 ns over the
   release's own target of 3.45 ns, which would keep margin for the metal
   fill's coupling on clock nets (estimated at about 0.01 ns). Releases 1.0
   to 1.2 miss the limit (release 1.2: 3.607 ns). Board timing that rests

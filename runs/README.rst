@@ -90,6 +90,11 @@ run commit  stage reached       WNS (ns) TNS (ns) hold (ns) overflow DRC cells  
 75  04f57bb gated, detailed rt  +0.348   n/a      +0.091    10,362   0   63,729 1,103,112  run 35: run 28 built by make gated: 3.506 ns (3.473 func_a)
 76  04f57bb gated, ECO stage    n/a      n/a      n/a       n/a      n/a n/a    n/a        run 36: two spread gates split (6 copies): estimate later, stopped
 77  04f57bb gated, detailed rt  n/a      n/a      n/a       n/a      0   n/a    n/a        run 37: gates grouped through the enables' buffers (134): 3.905 ns, dropped
+78  (tree)  repair ECO, slack   -4.171   n/a      -0.804    n/a      0   n/a    n/a        release 1.4 run 1: no timing repair; write decode and sum too deep
+79  (tree)  repair ECO, slack   -1.306   n/a      n/a       n/a      0   n/a    n/a        run 2: routed repair on the held design; delta and sum in one cycle
+80  (tree)  repair ECO, slack   +0.141   n/a      +0.046    n/a      0   n/a    n/a        run 3: delta registered; a new sink 600 um from its leaf: slew 383 ps
+81  (tree)  repair ECO, slack   +0.152   n/a      -0.010    n/a      0   n/a    n/a        run 4: clocks joined after placement; far sinks slow their leaves
+82  cee9c0c repair ECO, slack   +0.375   0        +0.092    n/a      0   n/a    n/a        run 5: 13 leaf buffers of its own for the 58 new registers
 === ======= =================== ======== ======== ========= ======== === ====== ========== =============================================================
 
 Rows marked (tree) ran on the working tree between the commits around them;
@@ -110,10 +115,10 @@ Records of the runs that decided something: ``synthesis-lanes.rst``, ``place-fir
 ``switch-closing.rst``, ``drc-extra.rst``, ``signoff-closing.rst``, ``switch-eco.rst``,
 ``power-analysis.rst``, ``power-eco.rst``, ``clock-breakdown.rst``, ``clock-eco.rst``, ``gating-plan.rst``,
 ``gated-layout.rst`` and ``gated-power.rst``, and of each release
-``release-1.0.rst``, ``release-1.1.rst``, ``release-1.2.rst`` and ``release-1.3.rst``. The slack of runs 11, 12, 15, 16, 21 to 27, 36 to 40, 42, 46, 47 and 75 and the
+``release-1.0.rst``, ``release-1.1.rst``, ``release-1.2.rst``, ``release-1.3.rst`` and ``release-1.4.rst``. The slack of runs 11, 12, 15, 16, 21 to 27, 36 to 40, 42, 46, 47 and 75 and the
 area of runs 11, 16, 21 to 23, 26, 27, 36 to 40 and 75 are the sign-off command's (worst over modes and corners, hold at the fast
 corner); the other rows are the flow's. Runs 42 to 49 are release 2.0's layout runs 1 to 8 of ``gated-layout.rst``, runs 50 and 51 its runs 10 and 11,
-and runs 52 to 77 its runs 12 to 37, each with the latest core clock sink of its clock report in func_b.
+and runs 52 to 77 its runs 12 to 37, each with the latest core clock sink of its clock report in func_b. Runs 78 to 82 are release 1.4's ECO layouts 1 to 5 of ``release-1.4.rst``, with the sign-off command's slack (hold at the fast corner, but run 81's at the slow one, where it failed).
 
 RTL freeze
 ----------

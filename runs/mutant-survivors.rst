@@ -206,3 +206,24 @@ miter with bounded clock ratios, about 9,000 registers in each unit by the
 synthesis figures, was not attempted. The reset check does fail on the
 mutant, so ``make mutant-proofs`` catches it, while the sign-off's bench
 still does not.
+
+Release 1.4
+-----------
+
+Release 1.4's sources change the reset control unit and the table index,
+so the sign-off draws some mutants afresh. In the whole run with
+``--record`` on release 1.4's clean checkout the bench
+catches 28 of 30 (93.3%) and 18 of 20 in control logic (90%), with four
+survivors. Three are survivors of the table above: ``issue_class`` without
+its reset (drawn as 3), ``group_last`` of bank 6 without its reset (97) and
+the stuck load of ``answer_error`` (105). Survivor 16 is no longer drawn.
+
+The fourth, 20, is new: ``buffer_rx_settled`` in the reset control unit
+loses its reset. The register copies ``buffer_rx_cleared`` on every
+``rx_clk`` edge, and the rx reset holds that register at 1, so the copy is
+1 after the first ``rx_clk`` edge of a reset. The reset sequence of the
+integration notes runs ``rx_clk`` through the 2 us of ``rst_n``, which
+gives about 130 such edges, and the bench does the same. A difference can
+then show only when ``rx_clk`` starts after the release, which the
+sequence does not allow. This rests on reading the RTL, and no formal run
+was written for it.
