@@ -43,15 +43,16 @@ SRAMs' fast view is characterized at -55 C.
 Power
 ~~~~~
 
-Release 1.3's record run (development build of commit a93aa6e) reported
-52.7 mW (52.664) for the testbench's workload at 130 MHz, with every clock
-at its signed-off period and the typical corner. The registers take 30.2
-mW, almost all of it in their clock pins, the clock network 11.3 mW, the
-pads 10.7 mW (10.3 mW of it the tx_clk output into its 10 pF board load),
-logic 0.4 mW and leakage 0.02 mW. Release 1.2 took 52.675 mW and release
-1.1 58.4 mW on the same workload; release 1.2 resized the core clock's
-leaf buffers and release 1.3 changed only the two cells at the top of the
-tree. The static IR drop was 0.32% on release 1.2 (3.8 mV; release 1.1
+Release 1.4's release run (clean checkout of commit db1c360) reported
+53.2 mW (53.209) for the testbench's workload at 130 MHz, with every clock
+at its signed-off period and the typical corner. The registers take 30.7
+mW, almost all of it in their clock pins, the clock network 11.4 mW, the
+pads 10.7 mW (most of it the tx_clk output into its 10 pF board load),
+logic 0.4 mW and leakage 0.02 mW. Release 1.3 took 52.664 mW, release
+1.2 52.675 mW and release 1.1 58.4 mW on the same workload; release 1.2
+resized the core clock's leaf buffers, release 1.3 changed only the two
+cells at the top of the tree, and release 1.4 adds 58 registers and 13
+leaf buffers. The static IR drop was 0.32% on release 1.4 (3.9 mV; release 1.1
 0.36%), against the specification's limit of 3% on each supply net.
 
 Board interfaces

@@ -13,7 +13,8 @@ Defects and repairs
 Each defect has a bench test (or, for the fourth, an assertion) that fails
 on release 1.3's sources and passes on the repaired ones. The runs below
 were made with the simulator on the sources of each release, the tests as
-committed in 739272f.
+committed in 739272f (run one by one; release 1.4's bench list pairs each
+with a related test, commit 55660d7).
 
 ================================= =========================================== ===========================================
 test                              release 1.3's sources                       repaired sources
@@ -124,7 +125,19 @@ within 170 um of a sibling.
 Sign-off
 --------
 
-Development build of commit cee9c0c (the bench list of 55660d7):
+Commit db1c360, in a clean checkout with ``build/`` empty: ``make
+repair-eco`` built releases 1.0 to 1.4 in 1,322 s (22 minutes), its
+repair ECO stage repeating the development build's DEF byte for byte. The
+README's picture is drawn from the release checkout's DEF. ``make -k repair-checks`` passed in 395 s. ``signoff
+run signoff/boarfish_repair_eco.toml --record`` on that build ended
+``SIGNOFF PASS`` with 29 checks passed (3,316 s; lock not applicable,
+since no lock folder stood beside the checkout), and its row was
+committed as d4ec7a0 in the release checkout. ``signoff run
+signoff/boarfish_repair_eco.toml --release`` on the same build, with the
+lock folder beside it, ended ``SIGNOFF PASS`` with 31 checks passed
+(3,462 s). The kit's extra rules ran beside it on the same GDS with
+``signoff/boarfish_repair_eco_extra.toml`` and passed, with the kit's
+1,090 Pad.fR markers noted and not counted as before.
 
 ============================ ============== ============== =============
 figure                       release 1.3    release 1.4    goal
@@ -134,6 +147,8 @@ shift, slow (ns)             +0.747 /       +0.747 /
                              +0.442         +0.442
 hold, fast (ns)              +0.102         +0.102 func,   +0.08
                                             +0.092 shift
+power, workload (mW)         52.664         53.209         53.7
+static IR drop               0.32%          0.32%          3%
 core clock arrival, slow,    3.062 / 3.078  3.063 / 3.080  3.09 / 3.11
 func_a / func_b (ns)
 latest core sink, slow,      3.449 / 3.470  3.449 / 3.470  3.5 (target
@@ -141,15 +156,30 @@ func_a / func_b (ns)                                       3.45)
 core skew slow / typ / fast  0.285 / 0.191  0.285 / 0.191  0.6
 (ns)                         / 0.144        / 0.144
 core sinks                   7,824          7,879
+mutants, all / control       90% / 85%      93.3% / 90%    85% / 70%
+coverage, lines / branches   97.7% / 95.2%  97.8% / 94.8%  90%
 ============================ ============== ============== =============
 
-The own checks of the development build passed: clock report (insertion
-target of 3.45 ns open as listed, 3.470 ns in func_b), layer check, scan
-flush of six chains (1,519 to 1,524 cycles, unchanged), four-state reset
-check on the RTL and the routed netlist, routed-netlist equivalence
-against release 1.4's RTL (EQUIVALENT), switch simulation (23 runs,
-shortest root phase 3.494 ns) and pulse sweep (7 runs) with the layout
-tool's extraction.
+Power rises by 0.55 mW, of which the 58 registers and 13 leaf buffers
+take most: the clock network reads 11.45 mW (release 1.3: 11.3) and the
+registers 30.65 mW (30.2). The sign-off's own checks in the release run
+also passed for the bench (16 tests in 12 runs), gate-level simulation,
+equivalence of the routed with the synthesized netlist, the RTL check,
+crossings, frozen, DRC and LVS (25 of 25).
+
+The own checks of the release checkout passed: the clock report
+(insertion target of 3.45 ns open as listed, 3.470 ns in func_b, 2.549 ns
+in shift, 2.472 ns at most at the typical corner; transmit spread 0.006
+ns), layer check, scan flush of six chains (1,519 to 1,524 cycles, as in
+release 1.3), four-state reset check on the RTL and the routed netlist,
+routed-netlist equivalence against release 1.4's RTL (EQUIVALENT), switch
+simulation (23 runs, shortest root phase 3.491 ns, four of four frames
+matched and one abandoned) and pulse sweep (seven runs, no miss, longest
+stop 38.709 ns), both on the sign-off's parasitics. The floorplan check
+reads a placed layout. On the final DEF it passes 116 of 117 checks with
+69.46% utilization against the placement target of 66% +- 1% (release
+1.3: 69.11%), because the tree, the repair cells and the ECO's cells count
+there. The placement is release 1.0's, which the layouts since keep.
 
 Not checked
 -----------
@@ -164,3 +194,11 @@ Not checked
   not reported by the sign-off's timer, which times the clear's release
   (recovery and removal). The clear now starts on a core edge, so it has
   the same cycle as any register output.
+* One of the four mutant survivors of release 1.4's draw is new:
+  ``buffer_rx_settled`` without its reset. It rests on reading the RTL
+  (``mutant-survivors.rst``), not on a test or a proof.
+* The fill estimate and its bound were not made again for release 1.4;
+  its clock tree and worst paths are release 1.3's.
+* The bench names tests of release 1.4 that release 1.3's configuration
+  does not run. Run on release 1.3's sources, they fail as the table
+  above shows.
