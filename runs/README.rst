@@ -95,6 +95,7 @@ run commit  stage reached       WNS (ns) TNS (ns) hold (ns) overflow DRC cells  
 80  (tree)  repair ECO, slack   +0.141   n/a      +0.046    n/a      0   n/a    n/a        run 3: delta registered; a new sink 600 um from its leaf: slew 383 ps
 81  (tree)  repair ECO, slack   +0.152   n/a      -0.010    n/a      0   n/a    n/a        run 4: clocks joined after placement; far sinks slow their leaves
 82  cee9c0c repair ECO, slack   +0.375   0        +0.092    n/a      0   n/a    n/a        run 5: 13 leaf buffers of its own for the 58 new registers
+83  db1c360 repair ECO release  +0.375   0        +0.092    n/a      0   69,467 1,139,837  release 1.4 from a clean checkout: release run PASS, 31 passed
 === ======= =================== ======== ======== ========= ======== === ====== ========== =============================================================
 
 Rows marked (tree) ran on the working tree between the commits around them;
@@ -118,7 +119,7 @@ Records of the runs that decided something: ``synthesis-lanes.rst``, ``place-fir
 ``release-1.0.rst``, ``release-1.1.rst``, ``release-1.2.rst``, ``release-1.3.rst`` and ``release-1.4.rst``. The slack of runs 11, 12, 15, 16, 21 to 27, 36 to 40, 42, 46, 47 and 75 and the
 area of runs 11, 16, 21 to 23, 26, 27, 36 to 40 and 75 are the sign-off command's (worst over modes and corners, hold at the fast
 corner); the other rows are the flow's. Runs 42 to 49 are release 2.0's layout runs 1 to 8 of ``gated-layout.rst``, runs 50 and 51 its runs 10 and 11,
-and runs 52 to 77 its runs 12 to 37, each with the latest core clock sink of its clock report in func_b. Runs 78 to 82 are release 1.4's ECO layouts 1 to 5 of ``release-1.4.rst``, with the sign-off command's slack (hold at the fast corner, but run 81's at the slow one, where it failed).
+and runs 52 to 77 its runs 12 to 37, each with the latest core clock sink of its clock report in func_b. Runs 78 to 82 are release 1.4's ECO layouts 1 to 5 of ``release-1.4.rst`` and run 83 its release, with the sign-off command's slack (hold at the fast corner, but run 81's at the slow one, where it failed).
 
 RTL freeze
 ----------
