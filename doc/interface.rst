@@ -114,7 +114,8 @@ Data word j of an executed frame addresses base + j.
 * Write: each complete data word is written. A partial word at the end of the
   frame is ignored. Data words leave unchanged.
 * Read: each data word leaves replaced by the read data, zero extended. The
-  incoming data bits are ignored. Reads have no side effects.
+  incoming data bits are ignored. Reads have no side effects. A partial word at
+  the end of the frame leaves as the leading bits of its read data.
 * op 0 executed: done = 1, error = 0, nothing else.
 * op 3 executed: done = 1, error = 1, nothing else.
 
@@ -215,9 +216,10 @@ CAPTURE_SELECT   [6:0]  source of buffer 0
 
 A write of ``CAPTURE_CONTROL`` with both bits set arms and then triggers. A
 trigger while not armed is ignored. Arming during a capture restarts it at
-address 0. Whether an update is captured is decided at its commit, so a
-trigger in the write slots after an update takes effect from the next one. The capture source codes and the word format
-are given in the Specification, section Memories and word layouts.
+address 0 and drops a word not yet written. Whether an update is captured is
+decided at its commit, so a trigger in the write slots after an update takes
+effect from the next one. The capture source codes and the word format are
+given in the Specification, section Memories and word layouts.
 
 Gain set
 ~~~~~~~~
@@ -225,11 +227,12 @@ Gain set
 The active gain set is 0 after ``rst_n``. A write of 1 to ``GAIN_SWAP`` sets
 the swap pending. The swap takes effect at the start of the next update, or at
 once if the sequencer is idle and no frame is waiting, and in either case
-before the next update. A second request while one is pending has no further
-effect. The core soft reset keeps both the active set and a pending swap. The
-ring may write either set at any time, but a set that spans several ring words
-is only consistent once all of them have landed, so new gains are written to
-the inactive set and then swapped in.
+before the next update. A request that lands in the write slots with no frame
+waiting takes effect when the slots end. A second request while one is pending
+has no further effect. The core soft reset keeps both the active set and a
+pending swap. The ring may write either set at any time, but a set that spans
+several ring words is only consistent once all of them have landed, so new
+gains are written to the inactive set and then swapped in.
 
 Table index
 ~~~~~~~~~~~

@@ -383,7 +383,8 @@ Coefficients are 16-bit two's complement, with 12 fractional bits (4096 is
 * A row result is ``(acc + 2048) >>> 12``, an arithmetic shift, so halves round
   towards plus infinity (2048 gives 1, -2048 gives 0, -2049 gives -1).
 * The result saturates to the range -131072 to 131071. Every saturated row
-  result increments ``SATURATIONS`` as it leaves the array.
+  result increments ``SATURATIONS`` as it leaves the array. Idle rows give no
+  result and count nothing.
 * Observer row m: ``x'[m] = result(sum over k of A[m][k] * op[k])`` with
   ``op[0..31] = x[0..31]`` (committed state), ``op[32..49] = u[0..17]``
   (previous limited drive), ``op[50..67] = y[0..17]`` (measurement words 0 to
