@@ -6,7 +6,7 @@ include tools/tools.mk
 include tools/switch_sweep.mk
 -include flow/flow.mk
 
-.PHONY: gated-synth gated gated-route gated-check-route gated-checks gated-floorplan-report gated-layer-check gated-clock-report \
+.PHONY: gated-synth gated gated-route gated-check-route gated-checks gated-floorplan-report gated-layer-check gated-wide-space gated-clock-report \
   gated-clock-breakdown gated-scan-flush gated-reset-x gated-switch-sim gated-switch-sweep gated-equiv-route clock-eco clock-checks clock-layer-check clock-clock-report clock-scan-flush clock-reset-x \
   clock-switch-sim clock-switch-sweep clock-equiv-route views-2.0 views-1.2 power-eco power-checks power-layer-check power-clock-report power-scan-flush power-reset-x \
   power-switch-sim power-switch-sweep power-equiv-route views-1.1 \
@@ -422,7 +422,8 @@ gated-check-route:
 # The switch simulation and sweep are timed with the sign-off's
 # parasitics. The clock report holds the latest core sink to 3.45 ns.
 GATED_DEF = $(GATED_RESULTS)/6_final.def
-gated-checks: gated-floorplan-report gated-layer-check gated-clock-report gated-scan-flush gated-reset-x \
+GATED_GDS = $(GATED_RESULTS)/6_final_fill.gds
+gated-checks: gated-floorplan-report gated-layer-check gated-wide-space gated-clock-report gated-scan-flush gated-reset-x \
   gated-switch-sim gated-switch-sweep gated-equiv-route
 
 gated-floorplan-report:
@@ -430,6 +431,11 @@ gated-floorplan-report:
 
 gated-layer-check:
 	$(GATED_FLOW_MAKE) layer-check LAYER_DEF=$(GATED_DEF)
+
+# TopMetal2 space beside wide lines (the kit's recommended rule TM2.bR) on
+# the filled GDS
+gated-wide-space:
+	$(or $(PYTHON_EXE),python3) flow/check_wide_space.py $(GATED_GDS)
 
 GATED_CLOCK_ODB ?= $(GATED_ODB)
 gated-clock-report:
