@@ -13,14 +13,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid, fed from the ring that joins the supply pads
-# The VDD and VSS rings are 10 um wide and PDN_RING_SPACING apart. On
-# TopMetal2 the kit's recommended rule TM2.bR asks 5.0 um beside a line
+# The VDD and VSS rings are 10 um wide. PDN_RING_SPACINGS gives the gap
+# between them, one value for both layers or one for TopMetal1 and one for
+# TopMetal2 (3.0 um where unset). On TopMetal2, which carries the south and
+# north sides, the kit's recommended rule TM2.bR asks 5.0 um beside a line
 # wider than 5.0 um over a parallel run of more than 50 um. Release 2.0's
-# flow variant sets 5.0 um; the releases' flow leaves it unset, at 3.0 um,
-# which misses the rule along the whole south and north sides.
-set ring_spacing [expr {[info exists ::env(PDN_RING_SPACING)] ? $::env(PDN_RING_SPACING) : 3.0}]
+# flow variant keeps 3.0 um on TopMetal1 and sets 5.0 um on TopMetal2, so
+# that only top metal moves; the releases' flow leaves it unset, which
+# misses the rule along the whole south and north sides.
+set ring_spacings [expr {[info exists ::env(PDN_RING_SPACINGS)] ? $::env(PDN_RING_SPACINGS) : 3.0}]
 define_pdn_grid -name core_grid -voltage_domains CORE
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths {10.0} -spacings [list $ring_spacing] \
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths {10.0} -spacings $ring_spacings \
   -core_offsets {5.0} -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 5.0 -pitch 50.0 -offset 20.0 -extend_to_core_ring
