@@ -398,7 +398,7 @@ GATED_FLOW_MAKE = $(MAKE) -f flow/flow.mk FLOW_THREADS=8 FLOW_WORK=$(GATED_FLOW)
   FLOW_CONFIG=$(CURDIR)/flow/config_gated.mk FLOW_CONSTRAINTS=$(CURDIR)/$(ECO_SRC)/constraints \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(GATED_SYNTH) SDC_FILE=$(CURDIR)/$(ECO_SRC)/constraints/func_a.sdc \
   VARIANT_FLOORPLAN_INPUTS="config_gated.mk gated_floorplan.tcl" VARIANT_CTS_INPUTS="gated_pre_cts.tcl gated_post_cts.tcl clock_tail.tcl" \
-  VARIANT_ECO_INPUTS=clock_tail_routed.tcl ECO_CLOCK_TAIL=1
+  VARIANT_ECO_INPUTS=clock_tail_routed.tcl ECO_CLOCK_TAIL=1 RING_ECO_SPACINGS="3.0 5.0"
 
 build/gated/synth_inputs.sha256: $(ECO_SRC)/patched FORCE
 	$(call update_stamp,$(ECO_SRC)/rtl/*.v $(ECO_SRC)/constraints/* tools/synth.tcl tools/synth_unit.tcl \

@@ -61,6 +61,8 @@ cts_settings = $(LAYOUT_CTS_OPTIONS)
 route_inputs = route_layers.tcl
 eco_inputs = eco.tcl $(VARIANT_ECO_INPUTS)
 eco_settings = $(ECO_SETUP_MARGIN)$(if $(ECO_CLOCK_TAIL), clock tail)
+ring_inputs = ring_eco.tcl pdn.tcl
+ring_settings = $(RING_ECO_SPACINGS)
 gds_inputs = finish_gds.py
 switch_eco_inputs = switch_eco.tcl switch_patch.py route_layers.tcl
 power_eco_inputs = power_eco.tcl power_timing.tcl power_eco_check.tcl cut_resistance.tcl route_layers.tcl
@@ -85,8 +87,11 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/stamps/cts.s
 	rm -f $(FLOW_RESULTS)/4_*
 	$(FLOW_MAKE) cts
 
-# the routed design that the finishing stage reads is the repaired one
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_eco.odb
+# the routed design that the finishing stage reads is the repaired one, and
+# where RING_ECO_SPACINGS is set, the repaired one with the power ring's
+# gaps laid again at those values (ring_eco.tcl)
+ROUTED_SOURCE = $(if $(RING_ECO_SPACINGS),$(FLOW_RESULTS)/5_5_ring.odb,$(FLOW_RESULTS)/5_4_eco.odb)
+$(FLOW_RESULTS)/5_route.odb: $(ROUTED_SOURCE)
 	cp $< $@
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
@@ -164,6 +169,11 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_WORK)/stamp
 	  SPEF_FILE=$(FLOW_WORK)/eco.spef DRC_FILE=$(FLOW_WORK)/eco_drc.rpt \
 	  $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/flow/eco.tcl \
 	  > $(FLOW_WORK)/eco.log 2>&1
+
+$(FLOW_RESULTS)/5_5_ring.odb: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_WORK)/stamps/ring.sha256
+	ODB_FILE=$< RING_FILE=$@ PDN_RING_SPACINGS="$(RING_ECO_SPACINGS)" PROJECT_ROOT=$(PROJECT_ROOT) \
+	  $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/flow/ring_eco.tcl \
+	  > $(FLOW_WORK)/ring_eco.log 2>&1 || { tail -5 $(FLOW_WORK)/ring_eco.log; rm -f $@; exit 1; }
 
 # GDS with the kit's seal ring and density fill
 FILLED_GDS = $(FLOW_RESULTS)/6_final_fill.gds

@@ -17,10 +17,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # between them, one value for both layers or one for TopMetal1 and one for
 # TopMetal2 (3.0 um where unset). On TopMetal2, which carries the south and
 # north sides, the kit's recommended rule TM2.bR asks 5.0 um beside a line
-# wider than 5.0 um over a parallel run of more than 50 um. Release 2.0's
-# flow variant keeps 3.0 um on TopMetal1 and sets 5.0 um on TopMetal2, so
-# that only top metal moves; the releases' flow leaves it unset, which
-# misses the rule along the whole south and north sides.
+# wider than 5.0 um over a parallel run of more than 50 um. The releases'
+# layouts keep 3.0 um, which misses the rule along those two sides; release
+# 2.0's routed design has its grid laid again by ring_eco.tcl with 3.0 um on
+# TopMetal1 and 5.0 um on TopMetal2.
 set ring_spacings [expr {[info exists ::env(PDN_RING_SPACINGS)] ? $::env(PDN_RING_SPACINGS) : 3.0}]
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths {10.0} -spacings $ring_spacings \
