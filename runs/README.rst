@@ -96,6 +96,10 @@ run commit  stage reached       WNS (ns) TNS (ns) hold (ns) overflow DRC cells  
 81  (tree)  repair ECO, slack   +0.152   n/a      -0.010    n/a      0   n/a    n/a        run 4: clocks joined after placement; far sinks slow their leaves
 82  cee9c0c repair ECO, slack   +0.375   0        +0.092    n/a      0   n/a    n/a        run 5: 13 leaf buffers of its own for the 58 new registers
 83  db1c360 repair ECO release  +0.375   0        +0.092    n/a      0   69,467 1,139,837  release 1.4 from a clean checkout: release run PASS, 31 passed
+84  4caf4e8 gated, detailed rt  n/a      n/a      n/a       10,879   n/a n/a    n/a        run 38: ring gap 5.0 um on both ring layers at the floorplan: 3.752 ns, dropped
+85  df31715 gated, slack        +0.348   0        +0.091    10,362   0   n/a    n/a        run 39: run 35 rebuilt on a new build machine: 3.506 ns, as run 35
+86  fb1c6e3 gated, whole run    +0.168   0        +0.067    10,362   0   n/a    n/a        run 40: TopMetal2 gap 5.0 um at the floorplan: 3.499 ns, goals fail, dropped
+87  ce408a9 gated, whole run    +0.348   0        +0.091    10,362   0   63,729 1,103,112  run 41: grid laid again on the routed database, TopMetal2 gap 5.0 um: 3.506 ns
 === ======= =================== ======== ======== ========= ======== === ====== ========== =============================================================
 
 Rows marked (tree) ran on the working tree between the commits around them;
@@ -116,10 +120,10 @@ Records of the runs that decided something: ``synthesis-lanes.rst``, ``place-fir
 ``switch-closing.rst``, ``drc-extra.rst``, ``signoff-closing.rst``, ``switch-eco.rst``,
 ``power-analysis.rst``, ``power-eco.rst``, ``clock-breakdown.rst``, ``clock-eco.rst``, ``gating-plan.rst``,
 ``gated-layout.rst`` and ``gated-power.rst``, and of each release
-``release-1.0.rst``, ``release-1.1.rst``, ``release-1.2.rst``, ``release-1.3.rst`` and ``release-1.4.rst``. The slack of runs 11, 12, 15, 16, 21 to 27, 36 to 40, 42, 46, 47 and 75 and the
-area of runs 11, 16, 21 to 23, 26, 27, 36 to 40 and 75 are the sign-off command's (worst over modes and corners, hold at the fast
+``release-1.0.rst``, ``release-1.1.rst``, ``release-1.2.rst``, ``release-1.3.rst`` and ``release-1.4.rst``. The slack of runs 11, 12, 15, 16, 21 to 27, 36 to 40, 42, 46, 47, 75 and 85 to 87 and the
+area of runs 11, 16, 21 to 23, 26, 27, 36 to 40, 75 and 87 are the sign-off command's (worst over modes and corners, hold at the fast
 corner); the other rows are the flow's. Runs 42 to 49 are release 2.0's layout runs 1 to 8 of ``gated-layout.rst``, runs 50 and 51 its runs 10 and 11,
-and runs 52 to 77 its runs 12 to 37, each with the latest core clock sink of its clock report in func_b. Runs 78 to 82 are release 1.4's ECO layouts 1 to 5 of ``release-1.4.rst`` and run 83 its release, with the sign-off command's slack (hold at the fast corner, but run 81's at the slow one, where it failed).
+runs 52 to 77 its runs 12 to 37 and runs 84 to 87 its runs 38 to 41, each with the latest core clock sink of its clock report in func_b. Runs 78 to 82 are release 1.4's ECO layouts 1 to 5 of ``release-1.4.rst`` and run 83 its release, with the sign-off command's slack (hold at the fast corner, but run 81's at the slow one, where it failed).
 
 RTL freeze
 ----------

@@ -93,6 +93,12 @@ The new placement, tree and 475 clock gates added no marker. The disk
 filled for some minutes during this run and the whole run; both ended
 with their reports complete.
 
+The same command passed on the filled GDS of layout runs 40 (commit
+fb1c6e3, in 59 minutes) and 41 (commit ce408a9, the current flow, in 55
+minutes), each beside its whole sign-off run and with the same uncounted
+bond pad markers. Both draw the power ring's TopMetal2 sides 5.0 um
+apart (below).
+
 Runs by hand on the layout of 6cc6119
 -------------------------------------
 
@@ -216,3 +222,47 @@ since each table read the whole die again. Its four finished reports were
 empty. A run of the extra rules on a 700 um window at the south-west corner
 served as a preview only. Apart from the bond pad rules, its markers lay in
 cells cut by the window edge and do not appear on the whole die.
+
+TopMetal2 space beside wide lines
+---------------------------------
+
+The kit's recommended rule TM2.bR asks 5.0 um of space between TopMetal2
+lines where one of them is wider than 5.0 um and the two run parallel for
+more than 50 um. The power ring's VDD and VSS lines are 10 um wide, and
+TopMetal2 carries the ring's south and north sides. With the gap of 3.0 um
+that the releases' flow draws, each of those sides is one such space,
+1,886 um long. The kit's deck reports no marker there: its ``topmetal2``
+table, run by hand with the recommended rules on the TopMetal2 drawing of
+the floorplan (deep and flat modes) and on the whole filled GDS of release
+2.0's layout with that ring, gave none, and neither did the runs by hand on
+run 16 above.
+
+``flow/check_wide_space.py`` measures the rule on a GDS. It merges the
+whole TopMetal2 drawing outside inductor regions, takes every space or
+notch under 5.0 um whose parallel run is over 50 um, and keeps those with
+an edge on a line wider than 5.0 um for more than that run. The three
+values are read from the kit's rule deck settings. It exits 1 on a marker,
+and 2 when the layout, a kit file or the TopMetal2 drawing is missing or
+it crashes. Each run below took about 4 s, on the development builds of
+commit fb1c6e3 (releases) and ce408a9 (release 2.0):
+
+=================================================  ===================================
+input                                              result
+=================================================  ===================================
+release 2.0's filled GDS with the 3.0 um ring      fail, 2 markers: (1292.40, 350.16)
+(run 39 of ``gated-layout.rst``, run 35 rebuilt)   and (1292.40, 2231.58), 3.00 um
+release 1.0's, 1.3's and 1.4's filled GDS (base    fail, the same 2 markers each
+layout, clock and repair ECOs)
+release 2.0's filled GDS, run 41 (5.0 um on        pass, 0 markers
+TopMetal2)
+floorplan TopMetal2 only, 3.0 um and 5.0 um        fail (the same 2 markers), pass
+a missing GDS; a kit folder without the rule       exit 2, exit 2, exit 2
+settings; a GDS without TopMetal2
+=================================================  ===================================
+
+Release 2.0's flow variant lays its power grid again on the routed
+database (``flow/ring_eco.tcl``), with the ring's TopMetal2 sides 5.0 um
+apart and its TopMetal1 sides, which carry the west and east sides and
+have no such rule, at 3.0 um; ``make gated-wide-space``, part of ``make
+gated-checks``, runs the check on its filled GDS. The releases keep the
+3.0 um ring.

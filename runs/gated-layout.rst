@@ -128,7 +128,7 @@ A skew bound of 0.15 ns (run 11), meant to pull the latest tail of the
 balance towards the mean, raised the mean by 0.133 ns and the latest by
 0.173 ns.
 
-Runs 12 to 37
+Runs 12 to 41
 -------------
 
 The second series looked for the cause in the tree's structure. In run 9
@@ -185,6 +185,13 @@ run  change                                           latest (ns)    mean   skew
      clusters within 1,000 um (6 copies)
 37   run 35 with gates grouped through the enable     3.905 (4.012)  3.624  0.509
      nets' buffers (134 gates)
+38   run 35 with the power ring's lines 5.0 um apart  3.752 (3.710)  3.545  0.387
+     on both ring layers at the floorplan
+39   run 35 rebuilt on a new build machine            3.506 (3.473)  3.345  0.294
+40   run 35 with the ring's TopMetal2 sides 5.0 um    3.499 (3.469)  3.343  0.286
+     apart at the floorplan, TopMetal1 sides 3.0 um
+41   run 39 with the grid laid again on the routed    3.506 (3.473)  3.345  0.294
+     database, TopMetal2 sides 5.0 um apart
 ===  ===============================================  =============  =====  =====
 
 Run 12 marked the inferred gates as leaves of the tree, so that each drove
@@ -259,6 +266,42 @@ tail is thin: 8 core sinks arrive after 3.5 ns and 187 after 3.45 ns, all
 under four gates (the two write-data gates, one 48-register spine gate
 and one more array gate) and in two ungated branches. Over run 9 the latest sink
 came 0.054 ns earlier, the mean 0.088 ns.
+
+Runs 38 to 41 move the power ring for the kit's recommended rule TM2.bR,
+which asks 5.0 um beside TopMetal2 lines wider than 5.0 um over a parallel
+run of more than 50 um (``drc-extra.rst``). The ring's VDD and VSS lines
+are 10 um wide and were 3.0 um apart. Run 39, run 35's flow rebuilt on the
+build machine of runs 38 to 41 (laypnr 0.25.0, 8 threads), reads run 35's
+clock report and sign-off slack to the picosecond, and is the reference
+for the other three.
+
+In run 38 both ring layers took 5.0 um at the floorplan: the outer ring
+moved out by 2 um, and with its west and east sides on TopMetal1 the via
+stacks from the Metal1 rails up to them moved on Metal2 to Metal5 as
+well. Of run 39's 62,866 placed cells other than fill, 60,671 stand
+elsewhere or under another name in run 38's final DEF, and the latest
+sink came 0.246 ns after run 39's (3.752 ns). Run 38 was dropped.
+
+The rule concerns TopMetal2 alone, which carries the ring's south and
+north sides, so in run 40 only those took 5.0 um at the floorplan and the
+west and east sides on TopMetal1 kept 3.0 um. Up to the built tree run 40
+differs from run 39 in TopMetal1 and TopMetal2 wiring alone, and global
+routing overflowed by the same 10,362 tracks, but the repair after it
+placed one cell 10 um away; detailed routing and the routed repair then
+diverged, and the final DEFs differ in about 1,000 component lines, most
+of them hold and slew buffers. The clock report read 3.499 ns (3.469 ns),
+but the whole sign-off run failed release 2.0's goals: setup +0.168 ns in
+func_a (goal +0.30 ns; the path from the array's ``config_mask_lane`` to
+``config_rdata``) and hold +0.067 ns at the fast corner (goal +0.08 ns,
+into the root write data registers). Run 40 was dropped.
+
+Run 41 keeps run 39's floorplan and adds a stage after the routed repair
+(``flow/ring_eco.tcl``): it takes the core domain's supply wiring off the
+routed database and lays the grid again with 3.0 um on TopMetal1 and
+5.0 um on TopMetal2, and fails unless every supply shape off top metal,
+every port, every cell and every signal wire comes out as it went in. Its
+final DEF equals run 39's outside the special nets, where 121 TopMetal1
+and 4 TopMetal2 statements differ, and its clock report is run 39's.
 
 Sign-off checks
 ---------------
@@ -350,19 +393,31 @@ floorplan                 117 of 117: utilization at placement 63.22% in
 ``make views-2.0`` wrote run 35's views in 39 s. The kit's extra rules
 were not run on run 35's GDS.
 
+Run 41, the layout of the committed flow (commit ce408a9), was timed by
+the whole run (64 minutes, beside its own checks and the kit's extra
+rules). It passed 30 of 31 checks and failed the record check alone, with
+run 35's figures: setup +0.348 ns in func_a, hold +0.091 ns, power
+35.430 mW, IR 0.19%, goals 11 of 11, 63,729 placed cells of 1,103,112 um2
+and 4,270,527 um of wire. Its own checks gave the results of the table
+above, the same figure for figure, and the wide-space check passed with
+no marker. The kit's extra rules (``signoff run
+signoff/boarfish_gated_extra.toml --only drc``) passed in 55 minutes with
+the uncounted bond pad markers of ``drc-extra.rst``; they passed on run
+40's GDS as well.
+
 Before and after
 ----------------
 
 Release 1.3 from its release run (commit 913ceae) and its clock report;
 release 2.0 from the whole sign-off runs and clock reports of run 9 and
-of run 35, the current flow. Slack is
+of runs 35 and 41, which read the same; run 41 is the current flow. Slack is
 the sign-off's worst in each mode, setup at the slow corner and hold at
 the fast one; insertion, skew and transmit spread are the clock report's
 at the slow, typical and fast corners (func_b, the latest mode, for
 insertion).
 
 ===============================  ======================  ======================  ======================
-figure                           release 1.3             release 2.0 (run 9)     release 2.0 (run 35)
+figure                           release 1.3             release 2.0 (run 9)     release 2.0 (runs 35, 41)
 ===============================  ======================  ======================  ======================
 power (mW)                       52.664                  37.456                  35.430
 clock network (mW)               11.308                  11.864                  9.841
@@ -385,7 +440,7 @@ wire length (um)                 4,679,379               4,391,924              
 global route overflow (tracks)   10,744 (release 1.0)    13,177                  10,362
 router violations                0                       0                       0
 IR drop                          0.32%                   0.20%                   0.19%
-DRC, extra rules                 pass, pass              pass, pass              pass, not run
+DRC, extra rules                 pass, pass              pass, pass              pass, pass (run 41)
 LVS                              25 of 25                25 of 25                25 of 25
 ===============================  ======================  ======================  ======================
 
@@ -396,7 +451,7 @@ kept.
 Open
 ----
 
-* Insertion: run 35 reads 3.506 ns in func_b, 0.006 ns over the
+* Insertion: runs 35 and 41 read 3.506 ns in func_b, 0.006 ns over the
   specification's 3.5 ns, so release 2.0 is not released; func_a meets it
   (3.473 ns). With one gate for each enable the tree is as deep as
   release 1.3's and the mean sink 0.012 ns earlier, but the spread from
@@ -405,8 +460,8 @@ Open
   those gates by location (runs 32 and 36) made the tree later as a
   whole.
 * The tree builder's result moves by up to 0.1 ns with changes that do
-  not touch the latest branch (runs 17 to 24, 30 to 34, 37), so a single run's
+  not touch the latest branch (runs 17 to 24, 30 to 34, 37, 40), so a single run's
   gain under that size is not taken as the effect of its change.
 * The release runs have not been made, and the sign-off's record row is
-  not written. The kit's extra rules passed on run 9's GDS
-  (``drc-extra.rst``) and were not run on run 35's.
+  not written. The kit's extra rules passed on the GDS of runs 9, 40 and
+  41 (``drc-extra.rst``) and were not run on run 35's.
